@@ -24,7 +24,7 @@ PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 # Each stage's database is kept. A stage is redone when the content of its inputs changes, not
 # their dates, since a new checkout dates every file anew (flow/restart.py).
 restart:
-	@$(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps
+	@$(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps --objects $(FLOW_WORK)/objects/ihp-sg13g2/alness_trk/base
 
 synth: restart
 	$(ORFS) synth
@@ -262,6 +262,13 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
+
+# Supply sources for the drop analysis, where the chip's TopMetal2 straps cross ours. The grid is
+# drawn at the floorplan, so any later database gives the same points.
+POWER_SOURCES_DB ?= $(FLOW_RESULTS)/6_final.odb
+.PHONY: power-sources
+power-sources:
+	openroad -python -exit $(ROOT)/flow/power_sources.py --odb $(POWER_SOURCES_DB) --out $(ROOT)/signoff/alness_trk.power.toml
 
 signoff-run:
 	signoff run signoff/alness_trk.toml

@@ -45,7 +45,7 @@ def main():
     lines = [
         "# Supply sources at the crossings of the chip's TopMetal2 straps with the block's TopMetal1",
         f"# straps, one chip strap of each net every {args.pitch:g} um. Written by flow/power_sources.py",
-        "# from the routed database; do not edit.",
+        "# from the flow's database (make power-sources); do not edit.",
         "[power]",
     ]
     for offset, net_name in ((pitch // 4, "VDD"), (3 * pitch // 4, "VSS")):

@@ -5,6 +5,10 @@ OpenROAD-flow-scripts decides by file dates, and a new checkout gives every file
 date. For each stage in order we hash its inputs (and the hash of the stage before). Where
 the hash matches the stamp left by the last run, the stage's results are touched in order so
 that make keeps them; from the first stage that differs on, the results are removed.
+The flow's objects (its copies of the libraries and the synthesis constraints) are made from
+the configuration, so they are kept and dated before the results while synthesis is kept, and
+removed with it otherwise: the flow's make would otherwise remake them from the configuration's
+new date and then synthesise again.
 """
 
 import argparse
@@ -12,6 +16,7 @@ import hashlib
 import json
 import os
 import pathlib
+import shutil
 import time
 
 
@@ -40,6 +45,7 @@ def main():
     parser.add_argument("--root", required=True, type=pathlib.Path)
     parser.add_argument("--results", required=True, type=pathlib.Path)
     parser.add_argument("--stamps", required=True, type=pathlib.Path)
+    parser.add_argument("--objects", type=pathlib.Path)
     args = parser.parse_args()
 
     args.stamps.mkdir(parents=True, exist_ok=True)
@@ -51,11 +57,16 @@ def main():
         stamp = args.stamps / f"{prefix}stage.sha1"
         results = sorted(args.results.glob(f"{prefix}*")) if args.results.is_dir() else []
         if valid and stamp.exists() and stamp.read_text().strip() == current:
+            if order == 0 and args.objects and args.objects.is_dir():
+                for item in args.objects.rglob("*"):
+                    os.utime(item, (now - 1, now - 1))
             for result in results:
                 os.utime(result, (now + order, now + order))
         else:
             if valid and results:
                 print(f"flow inputs of stage {prefix}* changed: its results and later ones are removed")
+            if order == 0 and args.objects and args.objects.is_dir():
+                shutil.rmtree(args.objects)
             valid = False
             for result in results:
                 result.unlink()

@@ -1,4 +1,4 @@
-include = "signoff/alness_trk.limits.toml"
+include = ["signoff/alness_trk.limits.toml", "signoff/alness_trk.power.toml"]
 design = "design.json"
 patience = 4
 
