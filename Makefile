@@ -89,9 +89,12 @@ early: global-place
 signoff-quick:
 	signoff run signoff/alness_trk.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci
 
-# The sign-off checks, the flow and the simulations run side by side, which keeps CI near 25 minutes
+# The sign-off checks, the flow and the simulations run side by side. The flow stops after the
+# first global placement, where scan is stitched: every check in CI reads that database, and the
+# timing-driven placement after it would double CI's time without adding a check.
+CI_DB = $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts PLACED=$(CI_DB)
 
 ci-parts: model-tests vectors-check signoff-quick ci-flow early fourstate scan-shift scan-shift-bad fourstate-bad
 
