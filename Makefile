@@ -13,7 +13,7 @@ export TMPDIR ?= /tmp
 FLOW_WORK ?= $(ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/alness_trk/base
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(if $(LANES),LANES=$(LANES))
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(if $(LANES),LANES=$(LANES)) $(FLOW_ARGS)
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 
@@ -24,7 +24,8 @@ PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 # Each stage's database is kept. A stage is redone when the content of its inputs changes, not
 # their dates, since a new checkout dates every file anew (flow/restart.py).
 restart:
-	@$(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps --objects $(FLOW_WORK)/objects/ihp-sg13g2/alness_trk/base
+	@$(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps --objects $(FLOW_WORK)/objects/ihp-sg13g2/alness_trk/base \
+	  --placement-settings "$(FLOW_ARGS)"
 
 synth: restart
 	$(ORFS) synth
@@ -89,12 +90,12 @@ early: global-place
 signoff-quick:
 	signoff run signoff/alness_trk.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci
 
-# The sign-off checks, the flow and the simulations run side by side. The flow stops after the
-# first global placement, where scan is stitched: every check in CI reads that database, and the
-# timing-driven placement after it would double CI's time without adding a check.
-CI_DB = $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+# The sign-off checks, the flow and the simulations run side by side. CI places without the
+# timing- and routability-driven passes of global placement, which would double its time and add
+# no check: every check in CI reads the placed netlist, the keep-out, the pins and the chains.
+CI_FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts PLACED=$(CI_DB)
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts FLOW_ARGS="$(CI_FLOW_ARGS)"
 
 ci-parts: model-tests vectors-check signoff-quick ci-flow early fourstate scan-shift scan-shift-bad fourstate-bad
 

@@ -32,8 +32,9 @@ def stage_inputs(root):
     return [("1_", synth), ("2_", floorplan), ("3_", place), ("4_", clock), ("5_", route), ("6_", [])]
 
 
-def digest(root, previous, names):
+def digest(root, previous, names, settings=""):
     hasher = hashlib.sha1(previous.encode())
+    hasher.update(settings.encode())
     for name in names:
         hasher.update(name.encode())
         hasher.update((root / name).read_bytes())
@@ -46,6 +47,8 @@ def main():
     parser.add_argument("--results", required=True, type=pathlib.Path)
     parser.add_argument("--stamps", required=True, type=pathlib.Path)
     parser.add_argument("--objects", type=pathlib.Path)
+    parser.add_argument("--placement-settings", default="",
+                        help="settings given on the command line that change placement (CI's)")
     args = parser.parse_args()
 
     args.stamps.mkdir(parents=True, exist_ok=True)
@@ -53,7 +56,7 @@ def main():
     valid = True
     now = time.time()
     for order, (prefix, names) in enumerate(stage_inputs(args.root)):
-        current = digest(args.root, previous, names)
+        current = digest(args.root, previous, names, args.placement_settings if prefix == "3_" else "")
         stamp = args.stamps / f"{prefix}stage.sha1"
         results = sorted(args.results.glob(f"{prefix}*")) if args.results.is_dir() else []
         if valid and stamp.exists() and stamp.read_text().strip() == current:
