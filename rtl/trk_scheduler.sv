@@ -268,9 +268,11 @@ module trk_scheduler
   logic [15:0]         pass_cycles;
   logic [15:0]         swap_cycles;
 
-  logic [MAX_CHANNELS-1:0]            active_q;
-  logic [MAX_CHANNELS-1:0]            pending_q;
-  logic [MAX_CHANNELS-1:0][GEN_W-1:0] gen_q;
+  // The tables are only as wide as the channels that exist. Bits that only the reset writes
+  // come out of synthesis undefined, and an OR over them is then folded to one.
+  logic [CHANNELS-1:0]            active_q;
+  logic [CHANNELS-1:0]            pending_q;
+  logic [CHANNELS-1:0][GEN_W-1:0] gen_q;
 
   assign take_ready  = ready_waiting && (ps_state == PS_IDLE || ps_state == PS_WAIT);
   assign run_cond    = run_enable && ((|active_q) || (|pending_q));
@@ -1129,8 +1131,8 @@ module trk_scheduler
 
   assign cmd_result  = {cmd_count, cmd_res, cmd_res_channel};
   assign pass_block  = block_id;
-  assign active_mask = active_q;
-  assign gen_table   = gen_q;
+  assign active_mask = MAX_CHANNELS'(active_q);
+  assign gen_table   = (MAX_CHANNELS * GEN_W)'(gen_q);
 
   // Channel-state memory
 
