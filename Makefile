@@ -25,6 +25,8 @@ PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 # their dates, since a new checkout dates every file anew (flow/restart.py).
 restart:
 	@$(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps --objects $(FLOW_WORK)/objects/ihp-sg13g2/alness_trk/base \
+	  --logs $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/base --eco-results $(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco \
+	  --eco-logs $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/eco \
 	  --placement-settings "$(FLOW_ARGS)"
 
 synth: restart
@@ -48,6 +50,14 @@ CLOCK_REPORT_RUN = $(ORFS) run CORNERS=slow CLOCK_DB=4_cts.odb CLOCK_SDC=4_cts.s
 clock-report: cts
 	$(CLOCK_REPORT_RUN) RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
 	  CLOCK_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/alness_trk/base/clock_report.txt
+
+# The same report on the routed layout with its extracted parasitics
+.PHONY: clock-report-final
+clock-report-final: eco
+	$(ORFS) run FLOW_VARIANT=eco CORNERS=slow CLOCK_DB=6_final.odb CLOCK_SDC=6_final.sdc \
+	  CLOCK_SPEF=$(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco/6_final.spef \
+	  RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final \
+	  CLOCK_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/alness_trk/base/clock_report_final.txt
 
 # The report must reject a clk_core macro clock pin that hangs on the trunk
 clock-report-bad: cts
@@ -113,6 +123,13 @@ picture: place
 	  PICTURE_WIDTH=1400 openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
 	convert $(ROOT)/build/placed_full.png -resize 720x -colors 64 $(ROOT)/build/placed.png
 
+# The same picture of the routed layout, with its signal and clock wires
+.PHONY: picture-routed
+picture-routed: eco
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO_RESULTS)/6_final.odb PICTURE_PNG=$(ROOT)/build/routed_full.png \
+	  PICTURE_WIDTH=1400 PICTURE_NETS=1 openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
+	convert $(ROOT)/build/routed_full.png -resize 720x -colors 64 $(ROOT)/build/routed.png
+
 # Simulation views of the kit's cells and of the macros that design.json lists
 PDK_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -172,6 +189,11 @@ scan-shift: $(if $(filter $(PLACED),$(SCAN_DB)),global-place)
 	  test $${PIPESTATUS[0]} -eq 0
 	@grep -q "^SCAN PASS" $(SCAN_WORK)/scan.log
 
+# The same shift through the routed layout's netlist, with its hold buffers and repairs
+.PHONY: scan-shift-final
+scan-shift-final: eco
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_WORK=$(ROOT)/build/scan_shift_final
+
 # The simulation must fail on a netlist with the scan-data pins of two flops swapped
 scan-shift-bad: $(if $(filter $(PLACED),$(SCAN_DB)),global-place)
 	@if $(MAKE) --no-print-directory scan-shift SCAN_WORK=$(ROOT)/build/scan_shift_bad SCAN_SWAP=1; then \
@@ -188,10 +210,15 @@ final: restart
 	$(ORFS) finish
 
 # Timing ECO on the routed layout, as the flow variant eco. Its filled database then takes the
-# flow's own report and GDS steps, which write 6_final.odb, .gds, .def, .v and .spef there.
+# flow's own report and GDS steps, which write 6_final.odb, .gds, .def, .v and .spef there. The
+# ECO's layout is the one that is signed off and handed over.
 .PHONY: eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco
+ECO_DB = $(ECO_RESULTS)/6_final.odb
 eco: final
+	$(MAKE) --no-print-directory $(ECO_DB)
+
+$(ECO_DB): $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl
 	cd $(ROOT) && $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/constraints/alness_trk_flow.sdc
@@ -201,8 +228,8 @@ eco: final
 # Idle power ratio from the testbench's workload, replayed on the final netlist. A placed database
 # can be given with POWER_ESTIMATE=1, and its wires are then estimated from placement.
 POWER_WORK ?= $(ROOT)/build/power
-POWER_DB ?= $(FLOW_RESULTS)/6_final.odb
-POWER_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+POWER_DB ?= $(ECO_RESULTS)/6_final.odb
+POWER_SPEF ?= $(ECO_RESULTS)/6_final.spef
 POWER_CHECKOUT ?= $(ROOT)
 IDLE_WINDOWS ?= full=load_start_ns:load_end_ns,idle=idle_start_ns:idle_end_ns
 IDLE_POWER = FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(ROOT)/flow/idle_power.py --db $(POWER_DB) --checkout $(POWER_CHECKOUT) --threads $(THREADS) \
@@ -223,8 +250,8 @@ idle-power-bad:
 # Hand-off views of the final layout, each written in an OpenROAD session of its own. A placed
 # database can be given with VIEWS_PLACED=1 for LEF, Liberty and SDC on estimated wires.
 VIEWS_DIR ?= $(ROOT)/build/views
-VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_DB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(if $(VIEWS_PLACED),VIEWS_PLACED=1) \
@@ -258,10 +285,10 @@ views-sdc: $(if $(VIEWS_PLACED),,views-spef)
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command, the project's own checks
 # and the views. Every step runs even when one before it failed, and the run then fails at the end
 # with a list of what failed. Each step is a make of its own, so that make -n only prints them.
-SIGNOFF_CHECKS = check-floorplan fourstate scan-shift clock-report idle-power
+SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final clock-report-final idle-power
 signoff:
 	@failed=""; \
-	for target in final signoff-run $(SIGNOFF_CHECKS) views; do \
+	for target in eco signoff-run $(SIGNOFF_CHECKS) views; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
@@ -269,7 +296,7 @@ signoff:
 
 # Supply sources for the drop analysis, where the chip's TopMetal2 straps cross ours. The grid is
 # drawn at the floorplan, so any later database gives the same points.
-POWER_SOURCES_DB ?= $(FLOW_RESULTS)/6_final.odb
+POWER_SOURCES_DB ?= $(ECO_RESULTS)/6_final.odb
 .PHONY: power-sources
 power-sources:
 	openroad -python -exit $(ROOT)/flow/power_sources.py --odb $(POWER_SOURCES_DB) --out $(ROOT)/signoff/alness_trk.power.toml

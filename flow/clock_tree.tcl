@@ -127,10 +127,12 @@ proc place_centred {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# The output net takes a name of its own. A net named like its driver makes every SPEF node name
+# of that net (net:index) read as a pin of the instance, and the net then loses its parasitics.
 proc add_clock_buffer {master name input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output

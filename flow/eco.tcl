@@ -14,6 +14,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Nets named like their driver
+# A SPEF node of such a net (net:index) reads as a pin of the instance, and the net then loses its
+# parasitics. Databases whose clock trunk was built before flow/clock_tree.tcl named its nets apart
+# have 28 such nets; they get the trunk's present names.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+    incr renamed
+  }
+}
+puts "ECO renamed $renamed nets that shared their driver's name"
+
 # Annotates each corner from a nominal SPEF. The kit's extraction rules are nominal, so the
 # capacitance unit is scaled by 1.12 at the slow corner and 0.88 at the fast one, which is the
 # spread of the kit's other rule sets.

@@ -41,12 +41,22 @@ def digest(root, previous, names, settings=""):
     return hasher.hexdigest()
 
 
+def stage_logs(logs, prefix):
+    """The flow's make takes some stages' logs as targets, so they are dated with the results."""
+    if not logs or not logs.is_dir():
+        return []
+    return sorted(logs.glob(f"{prefix}*.log"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, type=pathlib.Path)
     parser.add_argument("--results", required=True, type=pathlib.Path)
     parser.add_argument("--stamps", required=True, type=pathlib.Path)
     parser.add_argument("--objects", type=pathlib.Path)
+    parser.add_argument("--logs", type=pathlib.Path)
+    parser.add_argument("--eco-results", type=pathlib.Path)
+    parser.add_argument("--eco-logs", type=pathlib.Path)
     parser.add_argument("--placement-settings", default="",
                         help="settings given on the command line that change placement (CI's)")
     args = parser.parse_args()
@@ -63,7 +73,7 @@ def main():
             if order == 0 and args.objects and args.objects.is_dir():
                 for item in args.objects.rglob("*"):
                     os.utime(item, (now - 1, now - 1))
-            for result in results:
+            for result in results + stage_logs(args.logs, prefix):
                 os.utime(result, (now + order, now + order))
         else:
             if valid and results:
@@ -75,6 +85,21 @@ def main():
                 result.unlink()
             stamp.write_text(current + "\n")
         previous = current
+
+    # The ECO variant follows the last stage and its own script
+    if args.eco_results:
+        current = digest(args.root, previous, ["flow/eco.tcl"])
+        stamp = args.stamps / "eco.sha1"
+        results = sorted(args.eco_results.glob("*")) if args.eco_results.is_dir() else []
+        if valid and stamp.exists() and stamp.read_text().strip() == current:
+            for result in results + stage_logs(args.eco_logs, ""):
+                os.utime(result, (now + 10, now + 10))
+        else:
+            if valid and results:
+                print("flow inputs of the ECO changed: its results are removed")
+            for result in results:
+                result.unlink()
+            stamp.write_text(current + "\n")
 
 
 if __name__ == "__main__":

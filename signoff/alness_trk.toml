@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/alness_trk/base/1_3_synth.v"
-odb = "build/flow/results/ihp-sg13g2/alness_trk/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/alness_trk/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/alness_trk/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/alness_trk/eco/6_final.gds"
 
 [[mode]]
 name = "func"
