@@ -155,6 +155,52 @@
   // Sustained load on every channel, then an idle window with samples still arriving
   localparam int LOAD_BLOCKS = 17;
 
+  // A block with passes prefetches channel 12 l + 11 in pass 10, at least 20,460 cycles
+  // (170 us) after the block completes, so a start handed over within 100 us of completion
+  // would still be in time for it
+  localparam int REST_CHANNEL = 35;
+  localparam realtime REST_HANDOVER_NS = 100000.0;
+
+  // With run set and no channel active or pending, a completed block gets no passes. A start
+  // naming it, handed over just after it completed, has therefore missed its prefetch and is
+  // late. Had the block run passes, the start would apply in pass 10 and the channel would
+  // become active.
+  task automatic check_rest(input longint block);
+    start_t probe;
+    logic [31:0] data;
+    logic [15:0] result;
+    logic [47:0] active;
+    realtime handover_ns;
+
+    probe = moved(start_of(REST_CHANNEL), block);
+    stage_command(probe);
+    do u_ring.read(REG_BLOCK, data);
+    while (data != 32'(block + 1) && $realtime < u_samples.block_time[block] + REST_HANDOVER_NS);
+    if (data != 32'(block + 1))
+      fail($sformatf("BLOCK reads %0d after block %0d completed at the pins", data, block));
+    trigger(CMD_START, REST_CHANNEL);
+    add_assignment(REST_CHANNEL, 1'b1, block, probe);
+    handover_ns = $realtime - u_samples.block_time[block];
+    if (handover_ns > REST_HANDOVER_NS)
+      fail($sformatf("the start naming block %0d was handed over %0.0f ns after the block completed, too late to tell whether it had passes",
+                     block, handover_ns));
+
+    // Late at once, or applied and then dropped at the channel's next prefetch. That prefetch
+    // falls in pass 10 of the next block, about 430 us after the named block completed, and the
+    // sample file ends 500 us after it.
+    wait_commands(commands_issued, 1.0e5, result);
+    if (result[7:0] == {RES_APPLIED, 6'(REST_CHANNEL)}) expect_late_report(REST_CHANNEL, 4.5e5);
+    else if (result[7:0] != {RES_LATE, 6'(REST_CHANNEL)})
+      fail($sformatf("CMD_RESULT %h after a start naming block %0d, which completed at rest", result, block));
+    drop_newest_reference(REST_CHANNEL);
+    $display("start naming block %0d at rest, handed over %0.0f ns after it completed: CMD_RESULT %h",
+             block, handover_ns, result);
+    read_active(active);
+    if (active[REST_CHANNEL])
+      fail($sformatf("channel %0d became active at block %0d, which completed with run set and no channel active, so the engine ran passes at rest",
+                     REST_CHANNEL, block));
+  endtask
+
   task automatic run_workload();
     logic [47:0] active;
     logic [15:0] result;
@@ -212,6 +258,9 @@
     if (swap_max[15:0] > 16'd40 || swap_max[15:0] == 16'd0)
       fail($sformatf("longest swap %0d cycles, the specification allows 1 to 40", swap_max[15:0]));
     if (wait_max[15:0] == 16'd0) fail("WAIT_MAX reads 0 after a loaded run");
+
+    // the engine rests once the window is over
+    check_rest(idle_block + 1);
 
     // every channel reports up to the end of the load
     for (int c = 0; c < CHANNELS; c++) begin
@@ -333,10 +382,10 @@
   endtask
 
   // A pending start whose block went by is dropped and reported late, as one more completion
-  task automatic expect_late_report(input int channel);
+  task automatic expect_late_report(input int channel, input real limit_ns = 3.0e5);
     logic [15:0] result;
     commands_issued++;
-    wait_commands(commands_issued, 3.0e5, result);
+    wait_commands(commands_issued, limit_ns, result);
     if (result[7:0] != {RES_LATE, 6'(channel)})
       fail($sformatf("CMD_RESULT %h, expected channel %0d's pending start reported late", result, channel));
     if (8'(result[15:8]) != 8'(commands_issued)) commands_issued = int'(result[15:8]);
