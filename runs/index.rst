@@ -116,3 +116,21 @@ otherwise. Stage names are those of OpenROAD-flow-scripts.
      - not run
      - die 2625.60 x 1750.14 um, 52.0% at the floorplan; 73,007 synthesized cells
      - `r11_placement_47c7725.rst`
+   * - r12
+     - r11's clock tree routed to GDS (flow of 82e3c40), then the sign-off command's first full run
+     - -0.375 on the global routes; -6.221 at sign-off
+     - -814.3 at sign-off (689 endpoints)
+     - -0.181 at the fast corner on the global routes; -0.346 at sign-off (fast)
+     - 0
+     - 0 router violations after three antenna rounds; sign-off routing and LVS pass
+     - die 2625.60 x 1750.14 um; 5,902,018 um of wire
+     - `r12_route_82e3c40.rst`, `r12_signoff.rst`
+   * - r13
+     - the frozen RTL (df2bbe6) to global routing, detailed routing stopped
+     - +0.001 after the tree
+     - 0.000 after the tree
+     - 0.031 after the tree
+     - 0
+     - not reached
+     - 72,955 synthesized cells; insertion up to 2.971 ns; idle ratio 13.89% on placement
+     - `r13_frozen_df2bbe6.rst`

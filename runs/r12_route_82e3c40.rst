@@ -69,3 +69,37 @@ Faults found in the layout
   ECO stage renames them.
 * The netlist has the scheduler flaw fixed in df2bbe6 (passes run with no channel active), so
   r12's netlist is no measure of idle power.
+* Global routing keeps nets off Metal5 over the upright state SRAM where it can, because its
+  model takes 12 of 17 tracks there, so many nets that cross the SRAM east to west go round
+  it. Read from ``6_final.odb``::
+
+      net       pins  half perimeter  routed
+      _015403_    3      352 um       2133 um   (x 1534 to 1856, across the SRAM)
+      _015411_    3      422 um       1510 um
+      net38560    8      561 um       1061 um
+
+  Repair before routing sized such drivers for the short path, so after routing a
+  ``sg13g2_a21oi_1`` drives 0.433 pF with a 5.5 ns slew, and the worst slow-corner setup path
+  (the wipe unit's ``u_wipe.state`` to ``u_wipe.slot``) misses by 4.8 ns. The cure is in the
+  floorplan or the router's model, not in repair: an SRAM that no net has to cross (at the
+  core's edge), or a global routing model that leaves Metal5 free over the SRAMs.
+
+ECO stage
+---------
+
+``make eco`` was started on r12 (``flow/eco.tcl`` of 268d5c2, which renames the trunk's nets
+first). From its log, both corners in one session, the routed parasitics scaled by 1.12 and
+0.88::
+
+    ECO renamed 28 nets that shared their driver's name
+    ECO before slow setup WNS  -6.221 TNS  -814.524  hold WNS  -0.330 TNS   -14.613 ns
+    ECO before fast setup WNS   2.611 TNS     0.000  hold WNS  -0.346 TNS   -48.972 ns
+    setup repair: 33 buffers, 104 cells resized, 32 pin swaps (701 endpoints)
+    hold repair: 1015 buffers
+    ECO touched 1184 instances
+    ECO nets to reroute 5296, wires removed 4214
+
+The setup repair estimates each changed net from placement, so it reads the detoured nets as
+short and stops at +0.025 ns, which the rerouting would not keep. The run was stopped in its
+first detailed routing pass after 20 minutes, so that the sign-off run on r12 could finish; it
+gives no routed figure.

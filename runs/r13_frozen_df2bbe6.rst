@@ -51,3 +51,9 @@ replayed on the netlist, outputs equal to the RTL's over 409 changes)::
 
 The four-lane dry run before the fix read 75%. The figure is on placement parasitics; the
 final netlist with its extracted parasitics has not been measured.
+
+Detailed routing was started (28,070 violations after the first iteration, 7,669 after the
+second, 6,909 after the third) and then stopped, to give the cores to r12's sign-off runs.
+r13's clock trunk still has nets named like their buffers, and its global routes still detour
+round the upright state SRAM, so the next run starts again from the tree with 268d5c2's flow
+rather than from these routes.
