@@ -21,6 +21,55 @@ ports = ["scan_smp_out", "scan_ring_out*", "scan_core_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones at the floorplan and the chains are stitched after the first placement"
 
+# Clock-domain crossings, as the specification's crossing table lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.wptr_gray", "u_capture.reset_req", "u_scheduler.smp_reset_ack"]
+reason = "sample ring: the Gray write pointer and the capture side's reset request into clk_core, and the core's reset acknowledge into clk_smp, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_queue.w_gray", "u_cmd_queue.r_gray", "u_cmd_queue.r_bin[2]", "u_cmd_queue.w_req", "u_cmd_queue.w_ack", "u_cmd_queue.r_req", "u_cmd_queue.r_ack"]
+reason = "command queue from clk_ring to clk_core: Gray pointers (synthesis keeps the read pointer's top bit, equal in Gray and binary, as r_bin[2]) and the reset request and acknowledge of each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resp_queue.w_gray", "u_resp_queue.r_gray", "u_resp_queue.w_req", "u_resp_queue.w_ack", "u_resp_queue.r_req", "u_resp_queue.r_ack"]
+reason = "response queue from clk_core to clk_ring: Gray pointers and the reset request and acknowledge of each side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_queue.store"]
+to = ["u_regs.addr", "u_regs.data", "u_regs.is_read"]
+reason = "command queue words, written in clk_ring and read in clk_core only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_resp_queue.store"]
+to = ["u_ring_node.entry_data", "u_ring_node.out_data"]
+reason = "response queue words, written in clk_core and read in clk_ring only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+modes = ["func"]
+reason = "clk_core reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_smp_reset.held", "u_smp_reset.meta"]
+modes = ["func"]
+reason = "clk_smp reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.held", "u_ring_reset.meta"]
+modes = ["func"]
+reason = "clk_ring reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
