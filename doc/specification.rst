@@ -1200,10 +1200,17 @@ places the lane histories in lane order.
 - The south row holds the other histories east of the trunk channel and then the bit-edge
   histogram (BH), with their pins north, as long as the histogram still leaves a 40 um
   channel to the east edge's macros.
-- The channel-state macro (CS) stands upright (R90) inside the core at mid-height, with its
-  pins east toward the back end, centred between the trunk channel and the east edge's
-  macros. A histogram that finds the south row full stands inside as well, and the two are
-  then spread evenly over that span.
+- The channel-state macro (CS) stands upright (R270) beside NB, at the north end of the east
+  edge, with its pins west toward the scheduler. A 60 um channel between CS and NB takes
+  NB's pins, which face west as well, south into the open core, so no route has to cross
+  CS. A histogram that finds the south row full stands upright inside the core, with its
+  pins east, between the trunk channel and the east edge's macros.
+
+Until run r13, CS stood inside the core at mid-height with its pins east. Routes between the
+east and west halves of the core then had to cross it on Metal5, where the global router
+counts 12 of 17 tracks as taken over an upright macro, and it sent many of them round CS:
+after routing in r12 a net of 352 um half-perimeter was 2,133 um long, and the slow corner
+missed setup by 6.221 ns. Run r14 moves CS to the east edge.
 
 .. list-table:: Macros in the rows
    :header-rows: 1
@@ -1216,15 +1223,15 @@ places the lane histories in lane order.
    * - 3
      - H0, H1
      - H2, BH
-     - CS
+     - none
    * - 4
      - H0, H1
      - H2, H3
-     - CS, BH
+     - BH
    * - 5
      - H0, H1, H2
      - H3, H4
-     - CS, BH
+     - BH
 
 At five lanes the north row needs 219.77 + 3 x (40 + 784.48) = 2,693.21 um of core width,
 and 2,851.99 um with a 40 um channel and the nav-bit memory east of it, against the
@@ -1285,34 +1292,34 @@ or five lanes.
      - 952.56
      - R270
      - west
-   * - CS
+   * - CS (r14)
      - ``u_scheduler`` state
-     - 1,542.24
-     - 476.28
-     - R90
-     - east
+     - 2,322.24
+     - 960.12
+     - R270
+     - west
 
 .. code-block:: text
 
-        y=1743 +------+---------------+---------------+-------------+------+
-               |  SR  | H0 (pins S)   | H1 (pins S)   | ring node   |  NB  |
-        y=1546 |      +---------------+---------------+ regs        |      |
-               | pins |  lane 0         lane 1                      | pins |
-               |  E   |                                       nav   |  W   |
-        y=1261 |      |  reader             +----+                  |      |
-        y=1051 +------+                     |    |                  |      |
-        y=953  |  capture                   |CS  | scheduler        +------+
-               |                            |    |            meas         |
-        y=836  +-----------+                |pins|  loop                   |<- meas pins
-        y=788  |           |                | E  |                  +------+
-               |           |                |    |           wipe   |      |
-        y=476  | KEEP-OUT  |                +----+                  |  CA  |
+        y=1743 +------+---------------+---------------+--------+----+--+------+
+               |  SR  | H0 (pins S)   | H1 (pins S)   | ring   |    |  |      |
+        y=1546 |      +---------------+---------------+ node   | CS |  |  NB  |
+               | pins |  lane 0         lane 1          regs   |    |  |      |
+               |  E   |                                        |pins|  | pins |
+        y=1261 |      |  reader                     scheduler  | W  |  |  W   |
+        y=1051 +------+                                        |    |  |      |
+        y=960  |  capture                                      +----+  +------+
+               |                              loop        nav    meas        |
+        y=836  +-----------+                                               |<- meas pins
+        y=788  |           |                                        +------+
+               |           |                                  wipe  |      |
+               | KEEP-OUT  |                                        |  CA  |
                |           |   lane 2         bit sync              | pins |
         y=195  |           |  +----------+  +---------------+       |  W   |
                |           |  | H2       |  | BH (pins N)   |       |      |
                |           |  | (pins N) |  |               |       |      |
         y=0    +-----------+--+----------+--+---------------+-------+------+
-               x=0       654 714      1498 1538          2323    2489   2614
+               x=0       654 714      1498 1538          2323 2441 2501  2625
                            clk_core
 
 The drawing is not to scale. It shows where each unit is meant to sit, although the placer
@@ -1342,24 +1349,26 @@ the open core. The other gaps at the edges are wider:
      - 164.30
      - measurement output and its pins
    * - H1 and NB (north edge)
-     - 614.72
+     - 614.72 (r14: 447.68 to CS, which stands in it)
      - ring node, register file, ring and core scan pins
    * - keep-out and sample ring (west edge)
      - 214.40
      - sample capture and its pins
 
 Between the rows the core is open from y = 195.12 to 1,546.02, 1,350.90 um, and from the
-sample ring or the keep-out to the east edge's macros at x = 2,489.28. CS stands in the
-middle of it, 281.16 um above the south row and 285.26 um below the north row, with
-828.48 um to the trunk channel and 828.26 um to the east edge's macros. Routes between the
-north and south halves cross the open core on Metal2 and Metal4 and step around CS, and
-east-west routes cross CS on Metal5.
+sample ring or the keep-out to the east edge's macros at x = 2,489.28. Through run r13 CS
+stood in the middle of it (281.16 um above the south row and 285.26 um below the north
+row), and east-west routes had to cross it on Metal5. From run r14 nothing stands in the
+open core at three lanes: CS stands west of NB with a 59.78 um channel between them
+(x = 2,441.02 to 2,500.80 in r14), and the core is open below both from y = 960.12 down to
+the accumulator and the south row.
 
 Each unit with a macro sits in front of that macro's pins. Lanes 0 and 1 sit along the pins
-of H0 and H1, lane 2 along H2 and bit sync along BH. The scheduler sits east of CS, and the
-loop engine, which has no macro, in the open core east of the scheduler. The nav store and
-the wipe unit sit west of NB and CA, and the measurement output between them at its pins.
-The register file and the ring node sit at the north edge between H1 and NB. The sample
+of H0 and H1, lane 2 along H2 and bit sync along BH. The scheduler sits west of CS, and the
+loop engine, which has no macro, in the open core south of the scheduler. The nav store sits
+in the channel between CS and NB and below it, the wipe unit west of CA, and the measurement
+output between NB and CA at its pins. The register file and the ring node sit at the north
+edge between H1 and CS. The sample
 reader sits east of the sample ring's pins, and the capture logic in the band between the
 sample ring and the keep-out. At four lanes lane 3 sits along H3 in the south row, and bit
 sync east of BH inside the core. At five lanes lane 2 sits along its history in the north
@@ -1368,6 +1377,8 @@ row, and lanes 3 and 4 along the south row.
 Cells are placed freely, and the placed design is checked for every macro: the logic on a
 macro's pins must lie on its pin side. In run r08, with CS facing west, the scheduler was
 placed east of it and the check failed. Run r09 turns CS to face east, and the check passes.
+From run r14 CS stands at the east edge facing west, with the whole open core on its pin
+side.
 Note that an inclusive placement region in front of the pins was tried and dropped, because
 the global placer of this tool version diverges on such regions (GPL-0304).
 

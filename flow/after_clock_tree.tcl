@@ -144,6 +144,91 @@ dict for {region entry} $::clock_entries {
   dict set regions $region [list "[[$entry getInst] getName]/[[$entry getMTerm] getName]" $flops]
 }
 
+# Clock fanout
+# The kit's fanout limit of 8 binds clock buffers too, but the tool drove 16 leaf buffers from the
+# root of each small tree (clk_smp, clk_ring and the reader's ungated branch in r12). Every clock
+# buffer with more than 8 loads gets a level of buffers of its own master below it, each taking up
+# to 8 loads that lie together, halved along the longer side of their spread. Every load of such a
+# driver gains the same stage, so the tree's skew is kept.
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] placed x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index 1 [lmap load $loads x $xs y $ys {
+    list $load [expr {$axis == 1 ? $x : $y}]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_loads $low $size] [split_loads $high $size]]
+}
+
+set limit 8
+set split_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^sg13g2_buf} [$master getName]] || ![regexp {^(clkbuf|clock_)} [$inst getName]]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+  }] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}
+  }]
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set groups [split_loads $loads $limit]
+  if {[llength $groups] > $limit} {
+    utl::error FLW 931 "Clock fanout: [$inst getName] drives [llength $loads] loads, more than one level can split"
+  }
+  set input [lindex [lmap iterm [$inst getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}
+  }] 0]
+  foreach group $groups {
+    set name "clock_split_$split_count"
+    incr split_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set group_net [odb::dbNet_create $block "${name}_out"]
+    $group_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign [$load getAvgXY] placed x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $load disconnect
+      $load connect $group_net
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm [[$input getMTerm] getName]] connect $net
+    [$buffer findITerm [[$output getMTerm] getName]] connect $group_net
+  }
+  puts [format "Clock fanout: %s drove %d loads, now %d buffers" [$inst getName] [llength $loads] [llength $groups]]
+}
+puts "Clock fanout: $split_count buffers added"
+if {$split_count} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Padding
 # Every clk_core sink is balanced to one insertion delay, but the tool balances each leaf tree on
 # its own. Regions whose middle arrival is early get delay cells ahead of their gate or ungated

@@ -203,10 +203,21 @@ foreach gate $gates {
   lassign $box x0 y0 x1 y1
   lassign [clear_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
   place_centred $gate $x $y
+  # The enable comes from a flop, through any buffers that placement's repair put on its net
+  # (r14 found one on the bit-sync gate's enable)
   set enable_flop NULL
-  foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set enable_flop [$iterm getInst]
+  set enable_net [[$gate findITerm GATE] getNet]
+  for {set depth 0} {$depth < 4 && $enable_flop eq "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$enable_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      set enable_net [[$driver findITerm A] getNet]
+    } else {
+      set enable_flop $driver
     }
   }
   if {$enable_flop eq "NULL" || [[$enable_flop findITerm CLK] getNet] ne $root_net} {

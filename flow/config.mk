@@ -82,7 +82,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.03
+# A margin of 0.03 ns left hold misses of up to 0.35 ns after routing (r12), so more is held back.
+export HOLD_SLACK_MARGIN = 0.1
 # Setup repair after the tree stops once the worst 5% of the negative slack is worked off. With
 # the stock 100% it ran for over half an hour on paths that it could not mend.
 export TNS_END_PERCENT = 5

@@ -104,12 +104,15 @@ set connections_before [connections]
 # global routes, which the detail-routed nets no longer have (RSZ-0074). The routed check is
 # bypassed for the repair, so that changed nets are estimated from placement while every other net
 # keeps its extracted values.
-# Setup is repaired first. Hold repair keeps its margin over the extracted slack and never takes
+# Setup is repaired after the limits. Hold repair keeps its margin over the extracted slack and never takes
 # setup below zero, since -allow_setup_violations is not given.
 rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
   return 0
 }
+# Slew, capacitance and fanout first, on the extracted loads, since long routed nets exceed the
+# limits that their placement estimate met (r12: 560 slew and 192 capacitance misses).
+repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 rename design_is_routed {}

@@ -151,10 +151,10 @@ if {[llength $lanes] < 3 || [llength $lanes] > 5 || $lanes ne $expected} {
 # Macro geometry
 # Macro pins all lie on the lower edge, so R0 faces them south, MX north, R90 east and R270 west.
 # The SRAMs block Metal1 to Metal4, so nothing routes north-south across a macro that lies flat,
-# while Metal5 still crosses one that stands upright. Flat macros therefore line the north and
-# south edges, and the rest stand upright, on the east edge or inside the core. Channels of 40 um
-# separate macros, and a 60 um channel runs north from the clk_core pin between the keep-out and
-# the south row for the clock trunk.
+# while only Metal5 crosses one that stands upright. Flat macros therefore line the north and
+# south edges, and the rest stand upright along the east edge, where no route has to cross them.
+# Channels of 40 um separate macros, and a 60 um channel runs north from the clk_core pin between
+# the keep-out and the south row for the clock trunk.
 set channel 40.0
 set trunk 60.0
 set history_master [[dict get $histories 0] getMaster]
@@ -194,16 +194,23 @@ foreach lane [lrange $lanes $north_count end] {
   place_at [dict get $histories $lane] $south_x 0 MX
   set south_x [expr {$south_x + $wide + $channel}]
 }
-set inside [list $state]
+# Channel state beside the nav bits, upright with pins west toward the scheduler. The nav bits'
+# pins face west too, into a 60 um channel between the two, which runs south to the open core.
+# Standing inside the core (r09 to r13), this macro lay across the routes between the east and
+# west halves, and global routing sent them round it: in r12 a 352 um net was routed at 2,133 um.
+set nav_channel 60.0
+set state_x [expr {$column_x - $nav_channel - $short_height}]
+place_at $state $state_x $nav_y R270
+
+set inside {}
 if {$south_x + $wide + $channel <= $column_x} {
   place_at $histogram $south_x 0 MX
 } else {
   lappend inside $histogram
 }
 
-# Inside the core: the channel state, and the histogram where the south row is full, upright
-# with pins east toward the back end, spread evenly between the trunk channel and the east
-# column
+# Inside the core: the histogram where the south row is full (four or five lanes), upright with
+# pins east toward the back end, spread evenly between the trunk channel and the east column
 set inside_y [expr {floor(($core_height - $wide) / 2 / $row_height) * $row_height}]
 set span [expr {$column_x - $east_x}]
 set count [llength $inside]
@@ -238,7 +245,8 @@ set high_box [$nav_bits getBBox]
 set west_low [expr {$keepout_y + 5}]
 set west_high [expr {[$ring_box yMin] / double($dbu) - 5}]
 set north_low [expr {[$history_box xMax] / double($dbu) + 20}]
-set north_high [expr {[$high_box xMin] / double($dbu) - 20}]
+set state_box [$state getBBox]
+set north_high [expr {[$state_box xMin] / double($dbu) - 20}]
 set east_low [expr {[$low_box yMax] / double($dbu) + 5}]
 set east_high [expr {[$high_box yMin] / double($dbu) - 5}]
 set trunk_low [expr {$keepout_x + 5}]
