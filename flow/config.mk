@@ -36,6 +36,11 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/after_synthesis.tcl
+# State machines keep their encoding and registers stay out of memory read ports, so that the
+# sign-off command matches the final netlist's registers with the RTL's by name. With the stock
+# passes 2,517 of 11,435 registers had no proven partner (r14); without FSM recoding 305, all
+# behind registers that the ROM of the C/A phase selectors had absorbed.
+export SYNTH_ARGS = -nofsm -nordff
 
 # Floorplan
 # The outline is set again by floorplan.tcl with scan flops counted, so these only seed the first pass.
