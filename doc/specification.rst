@@ -1379,6 +1379,14 @@ macro's pins must lie on its pin side. In run r08, with CS facing west, the sche
 placed east of it and the check failed. Run r09 turns CS to face east, and the check passes.
 From run r14 CS stands at the east edge facing west, with the whole open core on its pin
 side.
+
+Each SRAM input that the design holds constant has a tie cell of its own, about 190 for each
+macro. The global placer left many of them on the far side of their macro, where each tie's
+net had to cross the macro on Metal5: in r14 global routing overflowed by 247 over CS and the
+channel beside it, 51 of CS's ties standing in that channel. Before global routing, the
+flow therefore moves every tie that stands more than 20 um from its pin to 12 um outside the
+macro edge that carries the pin, and legalizes it (``flow/global_route.tcl``). In r14 this
+moved 728 of 1,544 ties, and global routing then ended without overflow.
 Note that an inclusive placement region in front of the pins was tried and dropped, because
 the global placer of this tool version diverges on such regions (GPL-0304).
 

@@ -176,6 +176,18 @@ foreach net [$block getNets] {
   }
 }
 
+# With ECO_REROUTE_ALL=1 every signal and clock net is routed again. r14's incremental route
+# (3,182 nets) ended with DRT-0206: six nets, among them a new hold buffer's input, lost their
+# connection in the router's post-processing.
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set rerouted [$net getName] 1
+    }
+  }
+  puts "ECO reroutes every net"
+}
+
 set destroyed 0
 foreach name [dict keys $rerouted] {
   set net [$block findNet $name]

@@ -134,3 +134,21 @@ otherwise. Stage names are those of OpenROAD-flow-scripts.
      - not reached
      - 72,955 synthesized cells; insertion up to 2.971 ns; idle ratio 13.89% on placement
      - `r13_frozen_df2bbe6.rst`
+   * - r12, full sign-off
+     - r12's routed layout with its 28 trunk nets renamed, the sign-off command's full run to its verdict (SIGNOFF FAIL, 25 checks pass)
+     - -6.221 at sign-off
+     - -819.2 at sign-off (704 endpoints)
+     - -0.546 (slow), -0.525 (fast) at sign-off
+     - 0
+     - sign-off DRC clean (3 h 35 min), LVS pass
+     - 62.9 mW on the workload; IR drop 0.07%
+     - `r12_signoff_full.rst`
+   * - r14
+     - the frozen RTL to GDS with the channel-state SRAM at the east edge (flow of 53e36ef); sign-off command without drc, bench, coverage and mutants
+     - -0.688 on the global routes; -0.446 at sign-off
+     - -1.461 at sign-off (6 endpoints)
+     - -0.089 (slow), -0.054 (fast) at sign-off
+     - 0 (247 before the tie cells were moved)
+     - 0 router violations after two antenna rounds; sign-off routing pass
+     - 72,955 synthesized cells; 6,977,152 um of global routes; insertion 2.361 to 2.634 ns routed
+     - `r14_east_state_sram.rst`

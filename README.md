@@ -8,7 +8,7 @@ loops and sends 128-bit measurement records on a 64-bit stream. Registers are re
 the chip's 20 MHz register ring. The block has eight SRAM macros, three asynchronous clocks
 (`clk_core`, `clk_smp`, `clk_ring`) and two modes (`func`, `shift`).
 
-![Routed layout with signal and clock wires, run r12](runs/r12_routed.png)
+![Routed layout with signal and clock wires, run r14](runs/r14_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the chip-level notes in
@@ -16,27 +16,37 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit df2bbe6 (see below). r12 took the
-clock tree of the RTL before that fix (47c7725) through routing, antenna repair, fill and
-GDS with no router violation, and the sign-off command's first full run is on it
-(`runs/r12_route_82e3c40.rst`, `runs/r12_signoff.rst`). r13 took the frozen RTL through the
-same flow to global routing without overflow, and its detailed routing was stopped to give
-the cores to the sign-off run (`runs/r13_frozen_df2bbe6.rst`). The design is flat, so flat timing across a
-hierarchy does not apply. Figures below name the run and commit that made them.
+The design is not signed off. The RTL is frozen at commit df2bbe6 (see below). The design is
+flat, so flat timing across a hierarchy does not apply. Figures below name the run and
+commit that made them.
 
-The sign-off command's first full run (`signoff run signoff/alness_trk.toml`, both modes,
-slow, typical and fast corners) reads r12's routed layout from a checkout of 82e3c40 with
-the RTL of 47c7725. Each miss is in `runs/r12_signoff.rst` and has a row in
-`signoff/pending`.
+- **r14** (`runs/r14_east_state_sram.rst`) is the current layout: the frozen RTL through
+  synthesis, placement, the clock tree, routing, antenna repair, fill and GDS with the flow of
+  53e36ef, which moved the scheduler's channel-state SRAM from the middle of the core to the
+  east edge. Global routing has no overflow, detailed routing no violation, and the sign-off
+  command (all checks except drc, bench, coverage and mutants, on the flow's own routed
+  database) reads setup -0.446 ns and hold -0.089 ns at the slow corner, against -6.221 and
+  -0.546 ns on r12. Its timing ECO has not yet been routed.
+- **r12** (`runs/r12_signoff_full.rst`) carries the sign-off command's one full run to its
+  verdict, on the routed GDS of the RTL before the freeze (47c7725), both modes, slow,
+  typical and fast corners: `SIGNOFF FAIL`, 25 checks passed, rtl, crossings, slack,
+  electrical and record failed, DRC clean after 3 h 35 min.
+- The synthesis after b0e539d (state encodings and memory read registers kept, so that the
+  check against the RTL matches every register) has been checked only on a floorplan
+  database; no layout of it exists yet.
 
-| Checks | Result (r12) |
-|---|---|
-| lock, design, size, bench, coverage, placement, macros, grid, antenna, routing, lvs, corners, clocks, sdc, constrained, exceptions | pass |
-| slack | setup -6.221 ns at the slow corner (689 endpoints); hold -0.346 ns at the fast corner (611) |
-| electrical | 560 slew and 192 capacitance misses at the slow corner; 4 clock roots with a fanout of 16 |
-| parasitics | the 28 clock trunk nets carry none |
-| rtl, structure, equiv, crossings, power, ir; gatesim on the final netlist | not run: the final netlist names 28 trunk nets like their buffers, and the reader stops |
-| mutants, drc, goals, faults, record, levels | not reported when this was written: five of the DRC deck's seven parts had found nothing, two were still running |
+| Checks | r12, full run (RTL 47c7725) | r14, all but drc, bench, coverage, mutants (RTL df2bbe6) |
+|---|---|---|
+| lock, design, size, placement, antenna, grid, corners, macros, routing, clocks, constrained, exceptions, sdc | pass | pass |
+| structure, equiv, parasitics, power | pass | pass |
+| crossings | fail: no `[[crossing]]` entry (listed since b3965cf; `--only crossings` then passes) | pass |
+| bench, coverage, mutants, goals | pass | not run here (bench, coverage and mutants pass in CI at b0e539d); goals error, since they need the bench's figures |
+| lvs, ir, gatesim | pass (IR drop 0.07% on VDD at 62.9 mW) | pass (IR drop 0.04% on VDD and VSS at 59.1 mW) |
+| drc | pass, density not checked | not run (3.6 h on r12) |
+| rtl | fail: 2,536 of 11,435 registers unmatched | fail: 2,517 of 11,435 (synthesis before b0e539d) |
+| slack | setup -6.221 ns (704 endpoints), hold -0.546 ns | setup -0.446 ns (6 endpoints), hold -0.089 ns slow, -0.054 ns fast |
+| electrical | 560 slew, 192 capacitance, 4 fanout misses | 10 slew and 23 capacitance misses, all at SRAM pins; fanout pass |
+| record | error: `runs/signoff.csv` not yet written | not run |
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,24 +54,24 @@ the RTL of 47c7725. Each miss is in `runs/r12_signoff.rst` and has a row in
 | Swap, last sample to the next pass's first sample | at most 40 cycles | 11 | bench `workload`, 21cb2e6 |
 | Wait between blocks (reported only) | none | 5,370 cycles | bench `workload`, 21cb2e6 |
 | LANES nearest 31,000 cells | 3 to 5 | 3 (69,369 logic cells; 80,595 at 4) | r01 |
-| Synthesized cells, without the mapper's buffers | at most 1.5 x 62,000 | 72,955 | r13, df2bbe6 |
-| Starting utilization | 52% | 52.1% (die 2625.60 x 1750.14 um) | r11, 47c7725 |
-| Outline | 1.5:1, long side east-west | 1.50:1 | floorplan check, r11 |
-| South-west keep-out | 12% of the outline | 12.00% | floorplan check, r11 |
+| Synthesized cells, without the mapper's buffers | at most 1.5 x 62,000 | 72,955 (r14); 72,999 counted by the sign-off command on r12 | r14, df2bbe6 |
+| Starting utilization | 52% | 52.1% (die 2625.60 x 1750.14 um) | floorplan check, r14 |
+| Outline | 1.5:1, long side east-west | 1.50:1 | floorplan check, r14 |
+| South-west keep-out | 12% of the outline | 12.00% | floorplan check, r14 |
 | Placed `clk_core` WNS, slow corner | -0.42 ns or better | -0.375 ns (TNS -2.87 ns, 8 endpoints) | r11, 47c7725 |
-| Scan chains | at most 300 flops, one domain each | 43 chains, 11,400 flops; shifted in `make scan-shift` | CI |
+| Scan chains | at most 300 flops, one domain each | 43 chains, 11,400 flops, at most 276; shifted on the routed netlist | `make scan-shift` on r14's `6_final.odb` |
 | Coverage | 90% of lines and branches | 98.13% lines, 96.67% branches | sign-off command, 21cb2e6 |
 | Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 | sign-off command, 21cb2e6 |
-| `clk_core` insertion delay | at most 2.7 ns | 2.623 to 2.971 ns (scheduler region highest), placement parasitics | clock report, r13, df2bbe6 |
-| `clk_core` skew | at most 0.6 ns | 0.348 ns; `clk_smp` 0.044 ns, `clk_ring` 0.044 ns (at most 0.8 ns) | clock report, r13, df2bbe6 |
-| `clk_core` flops behind a regional gate | at least 90% | 97.0%, and every macro clock pin | clock report, r13, df2bbe6 |
-| Gate enable setup | met | 5.012 ns or more | clock report, r13, df2bbe6 |
-| Idle standard-cell power | at most 15% of full load | 13.89% (2.31 of 16.66 mW, 36 channels at full load), placement parasitics, typical corner | `flow/idle_power.py --estimate`, r13, df2bbe6 |
-| Global route overflow | none | 0 | r12, r13 |
-| Detailed route violations | none | 0 after three antenna rounds | r12 |
-| Static IR drop | at most 3% per rail | not measured: the sign-off command's drop analysis did not run on r12 | sign-off r12 |
-| Setup and hold at sign-off | no negative slack | setup -6.221 ns (slow), hold -0.346 ns (fast) | sign-off r12, 47c7725 |
-| DRC and LVS | clean | LVS pass; DRC five of seven deck parts clean, two not finished | sign-off r12, 47c7725 |
+| `clk_core` insertion delay | at most 2.7 ns | 2.361 to 2.634 ns, extracted parasitics | clock report on r14's routed layout |
+| `clk_core` skew | at most 0.6 ns | 0.272 ns; `clk_smp` 0.088 ns, `clk_ring` 0.139 ns (at most 0.8 ns) | clock report on r14's routed layout |
+| `clk_core` flops behind a regional gate | at least 90% | 97.0%, and every macro clock pin | clock report on r14's routed layout |
+| Gate enable setup | met | 5.188 ns or more | clock report on r14's routed layout |
+| Idle standard-cell power | at most 15% of full load | 13.89% (2.31 of 16.66 mW, 36 channels at full load), placement parasitics, typical corner; not yet on the final netlist | `flow/idle_power.py --estimate`, r13, df2bbe6 |
+| Global route overflow | none | 0 | r14 |
+| Detailed route violations | none | 0 after two antenna rounds | r14 |
+| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS (0.51 and 0.53 mV) at the workload's 59.1 mW | sign-off command on r14 |
+| Setup and hold at sign-off | no negative slack | setup -0.446 ns (slow, 6 endpoints), hold -0.089 ns (slow), -0.054 ns (fast) | sign-off command on r14, not yet ECO'd |
+| DRC and LVS | clean | DRC clean on r12 (density not checked); LVS pass on r12 and r14 | sign-off command, r12 and r14 |
 
 ### RTL freeze
 
@@ -77,61 +87,61 @@ added the check that the engine rests with no channel active.
 - Coverage and mutants pass in the sign-off command, and CI runs both.
 - The project's own four-state reset simulation (`make fourstate`) and scan shift
   simulation (`make scan-shift`, and `make scan-shift-final` on the routed layout), each seen
-  to fail on its bad input.
+  to fail on its bad input. On r14's routed netlist all 43 chains give their patterns back.
 - Placed `clk_core` WNS of -0.375 ns at the slow corner (r11), within the -0.42 ns target.
 - Constraints for both modes; the floorplan check and flow checks, each seen to reject a bad
   input; `signoff run --early` passes lock, sdc, constrained and exceptions.
 - The clock trunk, regional gates and leaf trees (`flow/clock_tree.tcl`,
   `flow/after_clock_tree.tcl`) and the per-region clock report (`make clock-report`, and
   `make clock-report-final` on the routed layout, seen to fail on a macro clock pin moved onto
-  the trunk).
-- Global routing without overflow (r12, r13), detailed routing with no violation, antenna
-  repair to no violation, fill and GDS (r12).
+  the trunk). On r14's routed layout every clock target is met: insertion 2.361 to 2.634 ns,
+  skew 0.272 ns. Clock buffers drive at most 8 loads (the sign-off command's fanout check
+  passes on r14).
+- The floorplan keeps every upright SRAM on the east or west edge, where no route has to
+  cross it (r14), and each macro tie cell stands beside its pin before global routing.
+- Global routing without overflow, detailed routing with no violation, antenna repair to no
+  violation, fill and GDS (r12, r14).
+- Clock-domain crossings listed for the sign-off command (b3965cf); crossings passes on r14.
+- Antenna data of the SRAMs: the kit's SRAM LEFs give an antenna gate area for every input,
+  so the router's antenna repair and the sign-off command's antenna check cover the nets
+  into them (an earlier version of this file said otherwise).
+- The sign-off command's full run to its verdict (r12).
 - The netlist flaw that kept the regional gates open with no channel active (df2bbe6), and a
-  bench check that fails on the flawed netlist (21cb2e6). The idle ratio on placement
-  parasitics is 13.89% (r13).
+  bench check that fails on the flawed netlist (21cb2e6).
 
 ### Open
 
-- **Detours round the state SRAM.** Global routing takes 12 of 17 Metal5 tracks as used over
-  every upright SRAM, where the detailed router finds them free, so nets that cross the
-  scheduler's state SRAM inside the core are routed round it (a 352 um net became 2,133 um
-  in r12). Repair before routing sized their drivers for the short path, and after routing
-  the slow corner misses setup by 6.221 ns over 689 endpoints, with 560 slew and 192
-  capacitance misses (sign-off r12). The cure is the floorplan or the router's model: the
-  state SRAM at the core's edge where no net crosses it, or Metal5 left free over the SRAMs.
-  The ECO stage cannot mend it, because it reroutes with the same model; on r12 it was
-  stopped in its first routing pass.
-- **Hold.** The padding of the ungated branches balances the slow corner only, and the
-  routed r12 misses hold by 0.346 ns at the fast corner (611 endpoints) and 0.330 ns at the
-  slow one (sign-off r12). The ECO's hold repair (1,015 buffers on r12) has not been routed.
-- **Trunk net names (fixed in 268d5c2, not yet run).** r12's and r13's trunk nets carry the
-  names of their buffers, so 28 nets lost their parasitics and the sign-off command could
-  not read the netlist: rtl, structure, equiv, crossings, power and ir did not run on r12
-  (listed in `signoff/pending`). New runs name the nets apart, and the ECO renames them in
-  older databases.
-- **Insertion delay.** 2.971 ns against 2.7 ns (r13 clock report, placement parasitics).
-  Every region's earliest sink is at 2.62 ns or later, so the trunk, the gate and the
-  die-wide leaf trees must all shorten, which needs each region's cells kept together.
-  `clk_ring`, `clk_smp` and the reader's ungated branch have root buffers with a fanout of
-  16 against the kit's 8 (sign-off r12, electrical).
-- **The frozen RTL is not routed.** r13 reached global routing without overflow; its
-  detailed routing was stopped to give the cores to r12's sign-off run. The hand-off views
-  (`make views`), the idle ratio on the final netlist and `make signoff` from a clean
-  checkout have not been run on a routed database.
-- **Idle power** is 13.89% on r13's placement with estimated parasitics; the requirement
-  asks for the final netlist and its extracted parasitics. The full-load window carries 36
-  channels (three lanes), not 48.
+- **Timing ECO.** On r14's routed database the ECO (`make eco`) repairs the limits, setup and
+  hold (before it: setup -0.446 ns, hold -0.090 ns, with the flow's own extraction), but its
+  incremental detailed route of 3,182 nets stopped with DRT-0206: six nets, one of them a
+  new hold buffer's input, lost their connection in the router's post-processing.
+  `ECO_REROUTE_ALL=1` routes every net again instead; that run was started on r14 and had not
+  finished when this was written.
+- **Setup and hold at sign-off** (r14, before the ECO): setup -0.446 ns at the slow corner
+  over 6 endpoints in the loop engine's arctangent; hold -0.089 ns (slow) and -0.054 ns
+  (fast), all into lane 2's history SRAM data inputs.
+- **SRAM pin limits** (r14): 10 slew misses, worst 1.679 ns at the channel-state SRAM's
+  `A_DIN[33]` against its 0.595 ns limit, and 23 capacitance misses, worst 188.1 fF on its
+  `A_DOUT[45]` against 64 fF. The SRAM's outputs drive logic that lies away from its pins.
+- **Check against the RTL.** The final netlist of r14 is not matched to the RTL for 2,517
+  registers, because synthesis recoded the state machines and moved the lanes' PRN register
+  bits into the C/A selector ROM. b0e539d keeps both; on a floorplan database of that
+  synthesis the check passes its items, with 102 of 36,971 compare points resting on the
+  random runs (81 of them, behind eight listed wipe-unit bits, never changed there). The
+  next layout must be built from that synthesis.
+- **Idle power on the final netlist.** 13.89% on r13's placement with estimated parasitics;
+  the run on r14's routed netlist with its extracted parasitics (`make idle-power` with
+  `POWER_DB` and `POWER_SPEF` of `base/6_final`) had not finished when this was written. The
+  full-load window carries 36 channels (three lanes), not 48.
+- **Sign-off record.** `runs/signoff.csv` is written with `--record` only from a full run on a
+  layout of the frozen RTL, which has not been made.
 - **Power grid.** The core has no Metal5 straps (pdngen could not join them between the
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
-- **SRAM antenna protection.** The SRAMs' LEFs carry no antenna values, so the sign-off
-  antenna check cannot see nets into them. No diode has been placed at their inputs, and
-  the kit's stricter antenna deck has not been run.
 - **Bench.** The restart race of bit sync (review row S6) is timed from a probe of internal
   signals, so a latency change can move it off the race without the run failing, and the
-  check passes whether or not the stale write is dropped. The new rest check (21cb2e6)
-  probes one channel after the idle window, not inside it. The bench takes about 37 s of
-  its 40 s budget on a loaded machine.
+  check passes whether or not the stale write is dropped. The rest check (21cb2e6) probes
+  one channel after the idle window, not inside it. The bench takes about 37 s of its 40 s
+  budget on a loaded machine.
 
 ## Building and testing
 
@@ -151,8 +161,8 @@ unconnected supply fails it), the floorplan and scan target check and its bad in
 `signoff run --early` on the placed database, and the four-state and scan shift simulations
 with their bad inputs. CI places without the timing- and routability-driven passes, which
 `make place` and `make final` use, since its checks do not depend on them.
-From a clean clone with an empty HOME, `.ci/run` took 21 minutes 9 seconds at 4626990, on
-a machine that was running two flow jobs beside it.
+From a clean clone with an empty HOME, `.ci/run` took 11 minutes 18 seconds at b0e539d, on
+a machine that was running a detailed route and a sign-off run beside it.
 
 Other targets: `make place`, `make cts`, `make clock-report`, `make final` (to GDS), `make
 eco` (the timing ECO on the routed layout, whose result is the one signed off and handed
