@@ -211,3 +211,17 @@ The incremental route of the 3,182 changed nets then stopped::
 
 (six nets in all). eco.tcl now takes ``ECO_REROUTE_ALL=1`` to route every net again, and
 that run was started on r14 (first routing iteration: 24,160 violations).
+
+Hand-off views
+--------------
+
+``make views THREADS=1 VIEWS_DB=.../base/6_final.odb VIEWS_GDS=.../base/6_final.gds`` wrote
+GDS, LEF, the netlist, SPEF at three corners, Liberty at slow, typical and fast (each in a
+session of its own) and SDC for both modes, in 12 min 17 s. The first clock-to-output arc of
+the Liberty views (table values at the smallest load and slew)::
+
+    slow  3.21348 ns
+    typ   2.04135 ns
+    fast  1.37055 ns
+
+These are views of the flow's database before the ECO.

@@ -106,6 +106,9 @@ added the check that the engine rests with no channel active.
   so the router's antenna repair and the sign-off command's antenna check cover the nets
   into them (an earlier version of this file said otherwise).
 - The sign-off command's full run to its verdict (r12).
+- Hand-off views from `make views` on r14's routed database: GDS, LEF, netlist, SPEF,
+  Liberty at slow, typical and fast (one session each), SDC for func and shift. They are
+  views of the flow's layout before the ECO, and none is committed.
 - The netlist flaw that kept the regional gates open with no channel active (df2bbe6), and a
   bench check that fails on the flawed netlist (21cb2e6).
 
@@ -161,8 +164,9 @@ unconnected supply fails it), the floorplan and scan target check and its bad in
 `signoff run --early` on the placed database, and the four-state and scan shift simulations
 with their bad inputs. CI places without the timing- and routability-driven passes, which
 `make place` and `make final` use, since its checks do not depend on them.
-From a clean clone with an empty HOME, `.ci/run` took 11 minutes 18 seconds at b0e539d, on
-a machine that was running a detailed route and a sign-off run beside it.
+From a clean clone with an empty HOME, `.ci/run` took 17 minutes 42 seconds at f04697e, on
+a machine that was running a detailed route, a netlist simulation and the views beside it
+(11 minutes 18 seconds at b0e539d).
 
 Other targets: `make place`, `make cts`, `make clock-report`, `make final` (to GDS), `make
 eco` (the timing ECO on the routed layout, whose result is the one signed off and handed
