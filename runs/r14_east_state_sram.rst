@@ -225,3 +225,20 @@ the Liberty views (table values at the smallest load and slew)::
     fast  1.37055 ns
 
 These are views of the flow's database before the ECO.
+
+Idle power on the routed netlist
+--------------------------------
+
+``make idle-power THREADS=2 POWER_DB=.../base/6_final.odb POWER_SPEF=.../base/6_final.spef``
+(the workload replayed on the routed netlist, 3,638 s, then power with the flow's extracted
+parasitics at the typical corner)::
+
+    outputs: 409 changes from 500581 to 5500514 ns, equal on the RTL and the netlist
+    full  annotated 319826 of 319826 pins (100.0%), standard cells 68.3651 mW, macros 0.0768 mW
+    idle  annotated 319826 of 319826 pins (100.0%), standard cells 5.7909 mW, macros 0.0266 mW
+    idle ratio 8.47% (at most 15%)
+    IDLE POWER PASS
+
+r13's estimate on its placement read 13.89% of 16.66 mW. That database had no clock tree,
+so the clock nets' power was missing from both windows; the routed netlist carries the
+trunk, the gates and the leaf trees.

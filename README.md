@@ -66,7 +66,7 @@ commit that made them.
 | `clk_core` skew | at most 0.6 ns | 0.272 ns; `clk_smp` 0.088 ns, `clk_ring` 0.139 ns (at most 0.8 ns) | clock report on r14's routed layout |
 | `clk_core` flops behind a regional gate | at least 90% | 97.0%, and every macro clock pin | clock report on r14's routed layout |
 | Gate enable setup | met | 5.188 ns or more | clock report on r14's routed layout |
-| Idle standard-cell power | at most 15% of full load | 13.89% (2.31 of 16.66 mW, 36 channels at full load), placement parasitics, typical corner; not yet on the final netlist | `flow/idle_power.py --estimate`, r13, df2bbe6 |
+| Idle standard-cell power | at most 15% of full load | 8.47% (5.79 of 68.37 mW, 36 channels at full load), extracted parasitics, typical corner | `make idle-power` on r14's routed netlist (before the ECO) |
 | Global route overflow | none | 0 | r14 |
 | Detailed route violations | none | 0 after two antenna rounds | r14 |
 | Static IR drop | at most 3% per rail | 0.04% on VDD and VSS (0.51 and 0.53 mV) at the workload's 59.1 mW | sign-off command on r14 |
@@ -111,6 +111,8 @@ added the check that the engine rests with no channel active.
   views of the flow's layout before the ECO, and none is committed.
 - The netlist flaw that kept the regional gates open with no channel active (df2bbe6), and a
   bench check that fails on the flawed netlist (21cb2e6).
+- Idle power on the routed netlist with extracted parasitics: 8.47% of full load (r14), the
+  workload's outputs equal on the RTL and the netlist over 409 changes.
 
 ### Open
 
@@ -132,10 +134,9 @@ added the check that the engine rests with no channel active.
   synthesis the check passes its items, with 102 of 36,971 compare points resting on the
   random runs (81 of them, behind eight listed wipe-unit bits, never changed there). The
   next layout must be built from that synthesis.
-- **Idle power on the final netlist.** 13.89% on r13's placement with estimated parasitics;
-  the run on r14's routed netlist with its extracted parasitics (`make idle-power` with
-  `POWER_DB` and `POWER_SPEF` of `base/6_final`) had not finished when this was written. The
-  full-load window carries 36 channels (three lanes), not 48.
+- **Idle power** is measured on r14's routed netlist before the ECO (8.47%); the ECO's
+  netlist has not been measured. The full-load window carries 36 channels (three lanes),
+  not 48.
 - **Sign-off record.** `runs/signoff.csv` is written with `--record` only from a full run on a
   layout of the frozen RTL, which has not been made.
 - **Power grid.** The core has no Metal5 straps (pdngen could not join them between the
