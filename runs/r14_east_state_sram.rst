@@ -242,3 +242,20 @@ parasitics at the typical corner)::
 r13's estimate on its placement read 13.89% of 16.66 mW. That database had no clock tree,
 so the clock nets' power was missing from both windows; the routed netlist carries the
 trunk, the gates and the leaf trees.
+
+The ECO with every net routed again
+-----------------------------------
+
+``ECO_REROUTE_ALL=1 make eco THREADS=8`` (eco.tcl of f04697e), from the same
+``6_final.odb``: the same repairs, then global and detailed routing of all 99,041 nets
+(first iteration 24,160 violations, then 0), three antenna rounds (171, then 6, then 0
+violations, each followed by a detailed route ending at 0), fill. The script's own figures,
+from its extraction with the capacitance scaled as sign-off scales it::
+
+    ECO routing violations 0
+    ECO after  slow setup WNS  -0.108 TNS    -0.215  hold WNS   0.040 TNS     0.000 ns
+    ECO after  fast setup WNS   2.483 TNS     0.000  hold WNS  -0.018 TNS    -0.032 ns
+    ECO took 6612 s
+
+The flow's report and GDS steps for the ECO variant were still running when this was
+written, and the sign-off command has not read the ECO's layout.

@@ -26,7 +26,8 @@ commit that made them.
   east edge. Global routing has no overflow, detailed routing no violation, and the sign-off
   command (all checks except drc, bench, coverage and mutants, on the flow's own routed
   database) reads setup -0.446 ns and hold -0.089 ns at the slow corner, against -6.221 and
-  -0.546 ns on r12. Its timing ECO has not yet been routed.
+  -0.546 ns on r12. Its timing ECO, routed again in full, reads setup -0.108 ns and hold
+  -0.018 ns (fast) by its own extraction; the sign-off command has not read it yet.
 - **r12** (`runs/r12_signoff_full.rst`) carries the sign-off command's one full run to its
   verdict, on the routed GDS of the RTL before the freeze (47c7725), both modes, slow,
   typical and fast corners: `SIGNOFF FAIL`, 25 checks passed, rtl, crossings, slack,
@@ -120,8 +121,10 @@ added the check that the engine rests with no channel active.
   hold (before it: setup -0.446 ns, hold -0.090 ns, with the flow's own extraction), but its
   incremental detailed route of 3,182 nets stopped with DRT-0206: six nets, one of them a
   new hold buffer's input, lost their connection in the router's post-processing.
-  `ECO_REROUTE_ALL=1` routes every net again instead; that run was started on r14 and had not
-  finished when this was written.
+  `ECO_REROUTE_ALL=1` routes every net again instead. On r14 it routed with no violation
+  and no antenna violation after three rounds, and its own extraction reads setup -0.108 ns
+  and hold +0.040 ns at the slow corner, hold -0.018 ns at the fast one. The sign-off
+  command has not read that layout yet.
 - **Setup and hold at sign-off** (r14, before the ECO): setup -0.446 ns at the slow corner
   over 6 endpoints in the loop engine's arctangent; hold -0.089 ns (slow) and -0.054 ns
   (fast), all into lane 2's history SRAM data inputs.
