@@ -49,6 +49,10 @@ commit that made them.
 | electrical | 560 slew, 192 capacitance, 4 fanout misses | 10 slew and 23 capacitance misses, all at SRAM pins; fanout pass |
 | record | error: `runs/signoff.csv` not yet written | not run |
 
+In the r14 run, structure, crossings, equiv, parasitics, power, ir and gatesim printed FAIL
+only because that checkout's pending file still listed them ("nothing fails under the
+pending row"); those rows are removed since.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Pass, first sample to the next pass's first sample | at most 2,086 cycles | 2,056 | bench `workload`, 21cb2e6 |
