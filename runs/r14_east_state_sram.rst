@@ -259,3 +259,26 @@ from its extraction with the capacitance scaled as sign-off scales it::
 
 The flow's report and GDS steps for the ECO variant were still running when this was
 written, and the sign-off command has not read the ECO's layout.
+
+Sign-off command on the ECO's layout
+------------------------------------
+
+``signoff run -j 8 --only parasitics,slack,electrical,clocks`` with ``[files]`` at
+``eco/6_final.odb`` and ``.gds`` (checkout of dad6e57; clocks had not reported when this was
+written)::
+
+    PASS  parasitics   3 of 3 items passed, 427 s
+    OPEN  slack        36 of 39 items passed, 428 s
+      setup/func/slow_1p08V_125C: -0.10833 ns, u_loop.u_atan2.step[1] to u_loop.u_atan2.y_q[24];
+        2 of 23553 endpoints miss, by 0.2146 ns in all
+      hold/func/fast_1p32V_m40C: -0.01771 ns, u_scheduler.mem_wdata[0] to
+        u_scheduler.u_state_ram.u_macro/A_DIN[0]; 3 of 23515 endpoints miss, by 0.03213 ns
+      (hold at the slow and typical corners passes; shift mode repeats these figures)
+    OPEN  electrical   9 of 19 items passed, 425 s
+      slew/func/slow_1p08V_125C: 9 pins over; worst u_nav_store.u_macro.u_macro/A_DIN[37]
+        0.9243 ns (at most 0.5952)
+      capacitance/func/slow_1p08V_125C: 17 pins over; worst
+        u_nav_store.u_macro.u_macro/A_DOUT[47] 92.46 fF (at most 64)
+
+The ECO took the state SRAM's pins within their limits; the nav-bit SRAM's pins, whose nets
+run down the channel beside it, are now the worst.

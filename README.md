@@ -26,8 +26,10 @@ commit that made them.
   east edge. Global routing has no overflow, detailed routing no violation, and the sign-off
   command (all checks except drc, bench, coverage and mutants, on the flow's own routed
   database) reads setup -0.446 ns and hold -0.089 ns at the slow corner, against -6.221 and
-  -0.546 ns on r12. Its timing ECO, routed again in full, reads setup -0.108 ns and hold
-  -0.018 ns (fast) by its own extraction; the sign-off command has not read it yet.
+  -0.546 ns on r12. After its timing ECO, routed again in full, the sign-off command's
+  slack check reads setup -0.108 ns (2 endpoints) and hold -0.018 ns at the fast corner
+  (3 endpoints), and its electrical check 9 slew and 17 capacitance misses at the nav-bit
+  SRAM's pins.
 - **r12** (`runs/r12_signoff_full.rst`) carries the sign-off command's one full run to its
   verdict, on the routed GDS of the RTL before the freeze (47c7725), both modes, slow,
   typical and fast corners: `SIGNOFF FAIL`, 25 checks passed, rtl, crossings, slack,
@@ -75,7 +77,7 @@ pending row"); those rows are removed since.
 | Global route overflow | none | 0 | r14 |
 | Detailed route violations | none | 0 after two antenna rounds | r14 |
 | Static IR drop | at most 3% per rail | 0.04% on VDD and VSS (0.51 and 0.53 mV) at the workload's 59.1 mW | sign-off command on r14 |
-| Setup and hold at sign-off | no negative slack | setup -0.446 ns (slow, 6 endpoints), hold -0.089 ns (slow), -0.054 ns (fast) | sign-off command on r14, not yet ECO'd |
+| Setup and hold at sign-off | no negative slack | setup -0.108 ns (slow, 2 endpoints), hold -0.018 ns (fast, 3 endpoints) | sign-off command (slack only) on r14's ECO |
 | DRC and LVS | clean | DRC clean on r12 (density not checked); LVS pass on r12 and r14 | sign-off command, r12 and r14 |
 
 ### RTL freeze
@@ -126,9 +128,8 @@ added the check that the engine rests with no channel active.
   incremental detailed route of 3,182 nets stopped with DRT-0206: six nets, one of them a
   new hold buffer's input, lost their connection in the router's post-processing.
   `ECO_REROUTE_ALL=1` routes every net again instead. On r14 it routed with no violation
-  and no antenna violation after three rounds, and its own extraction reads setup -0.108 ns
-  and hold +0.040 ns at the slow corner, hold -0.018 ns at the fast one. The sign-off
-  command has not read that layout yet.
+  and no antenna violation after three rounds, and the sign-off command's slack check on it
+  reads setup -0.108 ns and hold -0.018 ns (fast); its other checks have not read it yet.
 - **Setup and hold at sign-off** (r14, before the ECO): setup -0.446 ns at the slow corner
   over 6 endpoints in the loop engine's arctangent; hold -0.089 ns (slow) and -0.054 ns
   (fast), all into lane 2's history SRAM data inputs.
