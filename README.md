@@ -130,12 +130,12 @@ added the check that the engine rests with no channel active.
   `ECO_REROUTE_ALL=1` routes every net again instead. On r14 it routed with no violation
   and no antenna violation after three rounds, and the sign-off command's slack check on it
   reads setup -0.108 ns and hold -0.018 ns (fast); its other checks have not read it yet.
-- **Setup and hold at sign-off** (r14, before the ECO): setup -0.446 ns at the slow corner
-  over 6 endpoints in the loop engine's arctangent; hold -0.089 ns (slow) and -0.054 ns
-  (fast), all into lane 2's history SRAM data inputs.
-- **SRAM pin limits** (r14): 10 slew misses, worst 1.679 ns at the channel-state SRAM's
-  `A_DIN[33]` against its 0.595 ns limit, and 23 capacitance misses, worst 188.1 fF on its
-  `A_DOUT[45]` against 64 fF. The SRAM's outputs drive logic that lies away from its pins.
+- **Setup and hold at sign-off** (r14 after the ECO, slack check only): setup -0.108 ns at
+  the slow corner over 2 endpoints in the loop engine's arctangent; hold -0.018 ns at the
+  fast corner over 3 endpoints into the channel-state SRAM's data inputs.
+- **SRAM pin limits** (r14 after the ECO): 9 slew misses, worst 0.924 ns at the nav-bit
+  SRAM's `A_DIN[37]` against its 0.595 ns limit, and 17 capacitance misses, worst 92.46 fF
+  on its `A_DOUT[47]` against 64 fF; the nets run down the 60 um channel beside it.
 - **Check against the RTL.** The final netlist of r14 is not matched to the RTL for 2,517
   registers, because synthesis recoded the state machines and moved the lanes' PRN register
   bits into the C/A selector ROM. b0e539d keeps both; on a floorplan database of that
