@@ -129,7 +129,8 @@ added the check that the engine rests with no channel active.
   new hold buffer's input, lost their connection in the router's post-processing.
   `ECO_REROUTE_ALL=1` routes every net again instead. On r14 it routed with no violation
   and no antenna violation after three rounds, and the sign-off command's slack check on it
-  reads setup -0.108 ns and hold -0.018 ns (fast); its other checks have not read it yet.
+  reads setup -0.108 ns and hold -0.018 ns (fast); only its parasitics, slack and electrical
+  checks have read that layout.
 - **Setup and hold at sign-off** (r14 after the ECO, slack check only): setup -0.108 ns at
   the slow corner over 2 endpoints in the loop engine's arctangent; hold -0.018 ns at the
   fast corner over 3 endpoints into the channel-state SRAM's data inputs.
