@@ -80,3 +80,8 @@ max = 2086
 [[goal]]
 figure = "bench_swap_cycles"
 max = 40
+
+# Outline at the starting utilization of 52%, 1.5:1, fixed at RTL freeze: 2625.60 x 1750.14 um
+[[goal]]
+figure = "die_area_um2"
+max = 4595200
