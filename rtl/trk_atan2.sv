@@ -13,12 +13,32 @@ module trk_atan2 #(
   output logic signed [15:0]      angle
 );
 
+  localparam int LOW = WIDTH / 2;
+
+  // Carry-select sum a + b + carry_in
+  function automatic logic [WIDTH-1:0] add_select(
+    input logic [WIDTH-1:0] a,
+    input logic [WIDTH-1:0] b,
+    input logic             carry_in
+  );
+    logic [LOW:0]             low;
+    logic [WIDTH-LOW-1:0]     high_carry;
+    logic [WIDTH-LOW-1:0]     high_plain;
+    low        = {1'b0, a[LOW-1:0]} + {1'b0, b[LOW-1:0]} + {{LOW{1'b0}}, carry_in};
+    high_plain = a[WIDTH-1:LOW] + b[WIDTH-1:LOW];
+    high_carry = a[WIDTH-1:LOW] + b[WIDTH-1:LOW] + 1'b1;
+    return {low[LOW] ? high_carry : high_plain, low[LOW-1:0]};
+  endfunction
+
   logic signed [WIDTH-1:0] x_q;
   logic signed [WIDTH-1:0] y_q;
   logic signed [WIDTH-1:0] x_shift;
   logic signed [WIDTH-1:0] y_shift;
   logic [4:0]         step;
   logic [15:0]        rotation;
+  logic                    turn_down;
+  logic signed [WIDTH-1:0] x_next;
+  logic signed [WIDTH-1:0] y_next;
 
   // Micro-rotation angles, round(atan(2^-i) * 2^16 / 2pi)
   always_comb begin
@@ -46,6 +66,13 @@ module trk_atan2 #(
   assign y_shift = y_q >>> step[3:0];
   assign busy    = step[4];
 
+  // Micro-rotation
+  // The shifter and a ripple adder of the full width missed setup by 0.45 ns at the slow corner,
+  // so each sum is split into two halves with the upper half formed for both carries.
+  assign turn_down = ~y_q[WIDTH-1];
+  assign x_next = add_select(x_q, turn_down ? y_shift : ~y_shift, ~turn_down);
+  assign y_next = add_select(y_q, turn_down ? ~x_shift : x_shift, turn_down);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -69,13 +96,11 @@ module trk_atan2 #(
         angle <= 16'sh0000;
       end
     end else if (busy) begin
-      if (y_q >= 0) begin
-        x_q   <= x_q + y_shift;
-        y_q   <= y_q - x_shift;
+      x_q <= x_next;
+      y_q <= y_next;
+      if (turn_down) begin
         angle <= angle + $signed(rotation);
       end else begin
-        x_q   <= x_q - y_shift;
-        y_q   <= y_q + x_shift;
         angle <= angle - $signed(rotation);
       end
     end
