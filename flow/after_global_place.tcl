@@ -29,3 +29,70 @@ foreach blockage [$block getBlockages] {
 
 # Supplies for the cells that placement added
 global_connect
+
+# Buffers beside the SRAM pins
+# The nav-bit SRAM's pins face a 60 um channel, and its data nets ran the channel's length into
+# the macro pins: in r14 after the ECO, A_DIN[37] saw 0.924 ns of slew against the pin limit of
+# 0.595 ns and A_DOUT[47] drove 92.46 fF against its 64 fF. Every SRAM data, address and control
+# pin therefore gets a buffer of its own 4 um outside the macro edge that carries it, level with
+# the pin, before repair runs. The buffers are kept from repair, so that it buffers the long side
+# and cannot take them out, while hold repair can still pad the short net. Clock pins and constants
+# are left out.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set offset [expr {round(4.0 * $dbu)}]
+set inserted 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[regexp {_CLK$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [expr {[$iterm isInputSignal] ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+    set master [[ord::get_db] findMaster $cell]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$iterm getAvgXY] found px py
+    set edges [list \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $offset - $width}] [expr {$py - $height / 2}]] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $offset}] [expr {$py - $height / 2}]] \
+      [list [expr {$py - [$box yMin]}] [expr {$px - $width / 2}] [expr {[$box yMin] - $offset - $height}]] \
+      [list [expr {[$box yMax] - $py}] [expr {$px - $width / 2}] [expr {[$box yMax] + $offset}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set pin [sta::find_pin [$iterm getName]]
+    if {[$iterm isInputSignal]} {
+      insert_buffer -load_pins [list $pin] -buffer_cell $cell -location $location \
+        -buffer_name sram_pin_buffer
+    } else {
+      insert_buffer -net [sta::find_net [$net getName]] -buffer_cell $cell -location $location \
+        -buffer_name sram_pin_buffer
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $macro} {
+        [$other getInst] setDoNotTouch 1
+      }
+    }
+    incr inserted
+  }
+}
+puts "After global placement: $inserted buffers beside the SRAM pins"

@@ -11,6 +11,7 @@ from openroad import Design, Tech
 
 UTILIZATION = 0.52
 ASPECT = 1.5
+OUTLINE = (2625.60, 1750.14)
 KEEPOUT_FRACTION = 0.12
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_TOP = "TopMetal1"
@@ -76,6 +77,9 @@ def check_settings(values):
     for key, target in expected.items():
         if key not in values or not math.isclose(float(values[key]), target, rel_tol=1e-6):
             fail(f"setting {key} is {values.get(key)}, the target is {target}")
+    outline = tuple(float(value) for value in values.get("FLOORPLAN_DIE_SIZE", "0 0").split())
+    if len(outline) != 2 or any(abs(a - b) > 0.005 for a, b in zip(outline, OUTLINE)):
+        fail(f"setting FLOORPLAN_DIE_SIZE is {values.get('FLOORPLAN_DIE_SIZE')}, the outline is {OUTLINE[0]:.2f} {OUTLINE[1]:.2f}")
     keepout = float(values.get("KEEPOUT_WIDTH_FRACTION", 0)) * float(values.get("KEEPOUT_HEIGHT_FRACTION", 0))
     if not math.isclose(keepout, KEEPOUT_FRACTION, rel_tol=1e-6):
         fail(f"setting keep-out fractions give {keepout:.3f} of the outline, the target is {KEEPOUT_FRACTION}")
@@ -112,6 +116,8 @@ def check_outline(block):
     die = block.getDieArea()
     width, height = microns(block, die.dx()), microns(block, die.dy())
     print(f"outline {width:.2f} x {height:.2f} um")
+    if abs(width - OUTLINE[0]) > 0.005 or abs(height - OUTLINE[1]) > 0.005:
+        fail(f"outline is {width:.2f} x {height:.2f} um, the fixed outline is {OUTLINE[0]:.2f} x {OUTLINE[1]:.2f} um")
     if width <= height:
         fail("the long side of the outline runs north-south")
     if abs(width / height - ASPECT) > 0.005 * ASPECT:

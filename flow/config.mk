@@ -43,10 +43,13 @@ export POST_SYNTH_TCL = $(FLOW_SCRIPTS)/after_synthesis.tcl
 export SYNTH_ARGS = -nofsm -nordff
 
 # Floorplan
-# The outline is set again by floorplan.tcl with scan flops counted, so these only seed the first pass.
+# The outline is fixed (2,625.60 x 1,750.14 um, 1.5:1) and floorplan.tcl sets it. The stock sizing
+# figures only seed the first pass. The check holds the resulting utilization to 52% within a point.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 4
+export FLOORPLAN_DIE_SIZE = 2625.60 1750.14
+export FLOORPLAN_MARGIN_X = 5.76
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.5
 export KEEPOUT_WIDTH_FRACTION = 0.25

@@ -11,8 +11,8 @@ proc snap {value step} {
 
 # Cell and macro area with scan flops in
 # Flops become their scan twins right after this step, synthesis buffers are removed, and each tie
-# cell is copied once for every pin that it holds, so the outline is sized from the netlist as it
-# will stand at the end of the floorplan.
+# cell is copied once for every pin that it holds, so the utilization is measured on the netlist as
+# it will stand at the end of the floorplan.
 set scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -50,21 +50,18 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is sized for the target utilization, keep-out included, at 1.5:1. The die keeps one row of
-# margin above and below and the matching margin at the sides, so it has the same ratio.
-set utilization $::env(FLOORPLAN_UTILIZATION)
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_target / $aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
+# The outline was fixed at RTL freeze and is a bound on die area in the limits, so the utilization
+# follows from it. The core keeps one row of margin above and below and the matching margin at the
+# sides.
+lassign $::env(FLOORPLAN_DIE_SIZE) die_width die_height
 set margin_y $row_height
-set die_height [expr {$core_height + 2 * $margin_y}]
-set margin_x [snap [expr {($die_height * $aspect - $core_width) / 2}] $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
+set margin_x $::env(FLOORPLAN_MARGIN_X)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_x0 $margin_x
 set core_y0 $margin_y
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
