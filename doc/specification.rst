@@ -53,7 +53,9 @@ without the buffers that the mapper adds:
 Every count is more than twice the estimate, so the smallest, at three lanes, comes
 nearest. The synthesized netlist that sign-off reads (``1_3_synth.v``) is written after the
 mapper's buffers have been removed. For the present RTL it holds 71,393 cells, against
-153,583 with the buffers (run r07).
+153,583 with the buffers (run r07). The frozen RTL synthesized to 72,955 cells (run r14), so
+the planned size of the design at three lanes is about 73,000 cells. Nothing is padded or cut
+to reach the requirements' estimate.
 
 This document describes the design at three lanes and says where four or five differ. The
 memories are laid out for 60 channels, so the memory map does not change with ``LANES``, and
@@ -1113,6 +1115,12 @@ and it is 52%. The floorplan script measures the cells as they will stand at the
 floorplan step, with every flop counted as its scan twin, the mapper's buffers left out and
 each tie cell counted once for every pin that it holds. The macro areas come from the macros'
 LEF views.
+
+The outline was sized this way up to the RTL freeze and then fixed at 2,625.60 by
+1,750.14 um (4,595,168 um2), the outline of run r14, where the frozen RTL gave 52.1%. It is a
+bound on die area in the limits. From then on the floorplan script takes the outline as given
+(``FLOORPLAN_DIE_SIZE``) and reports the utilization that results, and the floorplan check
+holds it to 52% within one point. The derivation below is how the outline was reached.
 
 .. list-table:: Macro area at three lanes
    :header-rows: 1

@@ -85,3 +85,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[retimed]]
 registers = ["u_wipe.history_count[0]", "u_wipe.entry_index[0]", "u_wipe.entry_index[1]", "u_wipe.entry_index[2]", "u_wipe.nav_remainder[0]", "u_wipe.nav_remainder[1]", "u_wipe.nav_remainder[2]", "u_wipe.nav_remainder[3]"]
 reason = "history_count is only ever 19 or 1, so its bit 0 is a constant 1; entry_index[2:0] always equals history_addr[2:0], since the slot bases are multiples of 40, and synthesis merges the two; nav_remainder[3:0] is never read, since the divisor it is compared with is a multiple of 16. What these bits feed rests on the random runs"
+
+# The kit's extra rules are left out, as a release of a block of over 10,000 cells leaves them out.
+# On r12's layout they passed but took 3 h 35 min, with two of their six parts running flat on one
+# thread, against about 80 minutes for the main rules in tiles.
+[decks]
+extra_rules = false
