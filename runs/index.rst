@@ -3,7 +3,8 @@ Alness-TRK run table
 
 One row for each run that decided something. Figures are at the slow corner (1.08 V,
 125 C) with 5% OCV and the specification's uncertainties, ideal clocks, unless a row says
-otherwise. Stage names are those of OpenROAD-flow-scripts.
+otherwise. Stage names are those of OpenROAD-flow-scripts. The runs are told in order, with
+what each decided, in `narrative.rst`.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,178 @@
+Alness-TRK run narrative
+========================
+
+This is the story of the layout from the first synthesis to the current one, r14, in the
+order the runs were made. Each run has its own record in this folder, with the tool's lines,
+and ``index.rst`` holds the run table. Figures are at the slow corner (1.08 V, 125 C) with
+5% OCV unless a sentence says otherwise, and each names its run.
+
+Size and the first placements (r01 to r07)
+------------------------------------------
+
+The first synthesis (r01) counted 69,369, 80,595 and 98,571 logic cells at ``LANES`` = 3, 4
+and 5, each more than twice the plan's estimate, because of the state that the interfaces
+require and the flow's parallel-prefix adders. The rule is the value nearest 31,000 cells,
+so ``LANES`` is 3 (36 channels, eight SRAMs), although the design and bench stayed at four
+lanes until r07.
+
+The first placement at four lanes (r02) needed a die of 2784.00 by 1855.98 um for 52%
+utilization and read a ``clk_core`` WNS of -4.151 ns (TNS -240.46 ns), the worst path being a
+lane's one-cycle NCO, C/A and delay-line update. Raising the placement density from 0.60 to
+0.75 (r03) gave -2.528 ns. The bench and mutants ran under the sign-off command for the first
+time in r04: the workload printed a pass of 2,056 cycles, a swap of 11 and a block wait of
+5,366, and only 14 of 30 mutants were caught, most survivors lying in logic that no run
+reached, bit sync and the modes after it.
+
+The first placement of committed RTL (r05, 6c3d6a2) read -3.292 ns. Commit dee17cc moved the
+lane's code sums a cycle ahead and registered the dump arbiter (r06, -1.351 ns), but its CI
+run failed the floorplan check, since bit sync's logic now sat south of a histogram whose
+pins faced north, and the change was reverted until the floorplan followed. r07 (cb2dff7)
+brought it back at three lanes on a die of 2614.08 by 1742.58 um and read -1.017 ns on the
+detailed placement. Note that r02 to r06 timed the global placement, before ``repair_design``,
+so their figures are not comparable with r07's.
+
+Macros to the edges and the clock trunk (r08 to r11)
+----------------------------------------------------
+
+Taken through the stock clock tree, r07's global route overflowed by 46,806, almost all of it
+vertical along the double row of flat SRAMs through the middle of the core. The SRAMs block
+Metal1 to Metal4 and Metal5 runs east-west, so a flat macro leaves no vertical track across
+it. r08 moved the flat SRAMs to the north and south edges and stood the others upright, and
+the global route of its placement overflowed by 150, all at the upright channel-state SRAM.
+Placed timing improved to -0.414 ns.
+
+r09 (2e62de9) was the first run through the project's own trunk and regional gates. The
+trunk took 28 buffers, but insertion reached 2.974 ns against the 2.7 ns limit, because
+each region's flops were spread over most of the die. Global routing stopped at an overflow
+of 21 (GRT-0116). r10 (7f1d3ad) and r11 (47c7725) each reworked the two worst path groups
+of the run before, and r11 met the placement target with -0.375 ns (TNS -2.87 ns, 8 endpoints) and -0.024 ns after the
+tree. Its clock report still failed on 2.772 ns of insertion in the scheduler's region, and
+global routing ended at an overflow of 52.
+
+The first routed layout and the first sign-off runs (r12)
+---------------------------------------------------------
+
+The global router's model took 12 of 17 Metal5 tracks over an upright SRAM as used, although
+the SRAMs draw nothing on Metal5. Commit 82e3c40 gives Metal4 and Metal5 their full capacity,
+and r12 took r11's tree to GDS with no overflow, no detailed routing violation after three
+antenna rounds and 5,902,018 um of wire. The sign-off command then read setup -6.221 ns.
+Many nets that cross the upright channel-state SRAM had been routed round it (a net of 352 um
+half-perimeter ran 2,133 um), while repair before routing had sized their drivers for the
+short path.
+
+The first sign-off run on r12 could not read the final netlist, because the 28 trunk nets
+carried the names of their buffers. With them renamed, the full run reached its verdict
+after 3 h 35 min: ``SIGNOFF FAIL``, 25 checks passed, rtl, crossings, slack, electrical and
+record failed, DRC clean and the drop 0.07% on VDD at 62.9 mW. That run was made on the RTL
+of 47c7725, before the freeze. A timing ECO was started on r12 and stopped after 20 minutes
+to give the cores to the sign-off run.
+
+The RTL freeze (r13)
+--------------------
+
+Commit df2bbe6 sized the scheduler's channel tables to the 36 channels that exist. The unused
+bits above them had let synthesis fold the active-channel test to one, so the netlist ran
+passes with no channel active and kept the regional gates open in the idle window (g_sched
+99.86% open before, 0.01% after). That RTL is frozen. r13 ran it from synthesis to global
+routing with no overflow, but insertion reached 2.971 ns after the tree, and detailed routing
+was stopped because the next run had to start again from the tree with the trunk nets
+renamed. Its idle estimate on placement read 13.89%, without the clock tree's power.
+
+The channel-state SRAM at the east edge (r14)
+---------------------------------------------
+
+r14 is the current layout: the frozen RTL through synthesis, placement, the clock tree,
+routing, antenna repair, fill and GDS with the flow of 53e36ef, which moved the scheduler's
+channel-state SRAM from the middle of the core to the east edge. Its first global route
+overflowed by 247 over that SRAM and the channel beside it, where 51 of its tie cells stood
+on the side away from its pins. 53e36ef moves every macro tie cell more than 20 um from its
+pin to 12 um outside the macro edge that carries the pin (728 of 1,544), and
+global routing then ended without overflow at 6,977,152 um. Detailed routing took 48 minutes
+to no violation, and the clock report on the routed layout passed with insertion of 2.361 to
+2.634 ns and a skew of 0.272 ns.
+
+Global routing has no overflow, detailed routing no violation, and the sign-off command (all
+checks except drc, bench, coverage and mutants, on the flow's own routed database) reads
+setup -0.446 ns and hold -0.089 ns at the slow corner, against -6.221 and -0.546 ns on r12.
+The check against the RTL failed here as on r12, so the cause was not the layout's age.
+Synthesis had recoded the state machines and moved the lanes' PRN register bits into the C/A
+selector ROM. The synthesis after b0e539d (state encodings and memory read registers kept, so
+that the check against the RTL matches every register) has been checked only on a floorplan
+database; no layout of it exists yet.
+
+The timing ECO (``make eco``) repaired limits, setup and hold on r14's routed database, but
+its incremental detailed route of 3,182 nets stopped with DRT-0206 on six nets. With
+``ECO_REROUTE_ALL=1`` every net was routed again (99,041 nets, 0 violations after three
+antenna rounds, 6,612 s). After its timing ECO, routed again in full, the sign-off command's
+slack check reads setup -0.108 ns (2 endpoints) and hold -0.018 ns at the fast corner
+(3 endpoints), and its electrical check 9 slew and 17 capacitance misses at the nav-bit
+SRAM's pins.
+
+Also on r14's routed database before the ECO, the hand-off views were built in 12 min 17 s,
+all 43 scan chains shifted their patterns back in 376 cycles at 25 MHz, and idle power on the
+routed netlist read 8.47% of full load (5.79 of 68.37 mW).
+
+Sign-off command, check by check
+--------------------------------
+
+The two runs that read a whole routed layout compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Checks
+     - r12, full run (RTL 47c7725)
+     - r14, all but drc, bench, coverage, mutants (RTL df2bbe6)
+   * - lock, design, size, placement, antenna, grid, corners, macros, routing, clocks,
+       constrained, exceptions, sdc
+     - pass
+     - pass
+   * - structure, equiv, parasitics, power
+     - pass
+     - pass
+   * - crossings
+     - fail: no ``[[crossing]]`` entry (listed since b3965cf; ``--only crossings`` then passes)
+     - pass
+   * - bench, coverage, mutants, goals
+     - pass
+     - not run here (bench, coverage and mutants pass in CI at b0e539d); goals error, since
+       they need the bench's figures
+   * - lvs, ir, gatesim
+     - pass (IR drop 0.07% on VDD at 62.9 mW)
+     - pass (IR drop 0.04% on VDD and VSS at 59.1 mW)
+   * - drc
+     - pass, density not checked
+     - not run (3.6 h on r12)
+   * - rtl
+     - fail: 2,536 of 11,435 registers unmatched
+     - fail: 2,517 of 11,435 (synthesis before b0e539d)
+   * - slack
+     - setup -6.221 ns (704 endpoints), hold -0.546 ns
+     - setup -0.446 ns (6 endpoints), hold -0.089 ns slow, -0.054 ns fast
+   * - electrical
+     - 560 slew, 192 capacitance, 4 fanout misses
+     - 10 slew and 23 capacitance misses, all at SRAM pins; fanout pass
+   * - record
+     - error: ``runs/signoff.csv`` not yet written
+     - not run
+
+In the r14 run, structure, crossings, equiv, parasitics, power, ir and gatesim printed FAIL
+only because that checkout's pending file still listed them ("nothing fails under the
+pending row"); those rows are removed since.
+
+CI
+--
+
+CI places without the timing- and routability-driven passes of global placement, which
+``make place`` and ``make final`` use, since its checks read only the placed netlist, the
+keep-out, the pins and the chains. From a clean clone with an empty HOME, ``.ci/run`` took
+17 minutes 42 seconds at f04697e, on a machine that was running a detailed route, a netlist
+simulation and the views beside it (11 minutes 18 seconds at b0e539d).
+
+What comes next
+---------------
+
+The next layout is built from the synthesis of b0e539d and taken through the ECO, and the
+sign-off command then runs in full on it, with ``--record``. The misses that stand until then
+are listed in the README and in ``signoff/pending``.
