@@ -12,48 +12,16 @@ the chip's 20 MHz register ring. The block has eight SRAM macros, three asynchro
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the chip-level notes in
-`doc/integration.rst`.
+`doc/integration.rst`. How the layout got here, run by run, is told in `runs/narrative.rst`,
+and `runs/index.rst` holds the run table.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit df2bbe6 (see below). The design is
-flat, so flat timing across a hierarchy does not apply. Figures below name the run and
-commit that made them.
-
-- **r14** (`runs/r14_east_state_sram.rst`) is the current layout: the frozen RTL through
-  synthesis, placement, the clock tree, routing, antenna repair, fill and GDS with the flow of
-  53e36ef, which moved the scheduler's channel-state SRAM from the middle of the core to the
-  east edge. Global routing has no overflow, detailed routing no violation, and the sign-off
-  command (all checks except drc, bench, coverage and mutants, on the flow's own routed
-  database) reads setup -0.446 ns and hold -0.089 ns at the slow corner, against -6.221 and
-  -0.546 ns on r12. After its timing ECO, routed again in full, the sign-off command's
-  slack check reads setup -0.108 ns (2 endpoints) and hold -0.018 ns at the fast corner
-  (3 endpoints), and its electrical check 9 slew and 17 capacitance misses at the nav-bit
-  SRAM's pins.
-- **r12** (`runs/r12_signoff_full.rst`) carries the sign-off command's one full run to its
-  verdict, on the routed GDS of the RTL before the freeze (47c7725), both modes, slow,
-  typical and fast corners: `SIGNOFF FAIL`, 25 checks passed, rtl, crossings, slack,
-  electrical and record failed, DRC clean after 3 h 35 min.
-- The synthesis after b0e539d (state encodings and memory read registers kept, so that the
-  check against the RTL matches every register) has been checked only on a floorplan
-  database; no layout of it exists yet.
-
-| Checks | r12, full run (RTL 47c7725) | r14, all but drc, bench, coverage, mutants (RTL df2bbe6) |
-|---|---|---|
-| lock, design, size, placement, antenna, grid, corners, macros, routing, clocks, constrained, exceptions, sdc | pass | pass |
-| structure, equiv, parasitics, power | pass | pass |
-| crossings | fail: no `[[crossing]]` entry (listed since b3965cf; `--only crossings` then passes) | pass |
-| bench, coverage, mutants, goals | pass | not run here (bench, coverage and mutants pass in CI at b0e539d); goals error, since they need the bench's figures |
-| lvs, ir, gatesim | pass (IR drop 0.07% on VDD at 62.9 mW) | pass (IR drop 0.04% on VDD and VSS at 59.1 mW) |
-| drc | pass, density not checked | not run (3.6 h on r12) |
-| rtl | fail: 2,536 of 11,435 registers unmatched | fail: 2,517 of 11,435 (synthesis before b0e539d) |
-| slack | setup -6.221 ns (704 endpoints), hold -0.546 ns | setup -0.446 ns (6 endpoints), hold -0.089 ns slow, -0.054 ns fast |
-| electrical | 560 slew, 192 capacitance, 4 fanout misses | 10 slew and 23 capacitance misses, all at SRAM pins; fanout pass |
-| record | error: `runs/signoff.csv` not yet written | not run |
-
-In the r14 run, structure, crossings, equiv, parasitics, power, ir and gatesim printed FAIL
-only because that checkout's pending file still listed them ("nothing fails under the
-pending row"); those rows are removed since.
+The design is not signed off. The RTL is frozen at commit df2bbe6. The current layout is
+r14 (`runs/r14_east_state_sram.rst`), the frozen RTL to GDS with the channel-state SRAM at
+the east edge, followed by its timing ECO. The sign-off command's one full run to its verdict
+was made on r12 (`runs/r12_signoff_full.rst`). The design is flat, so flat timing across a
+hierarchy does not apply. Figures below name the run and commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -89,48 +57,43 @@ added the check that the engine rests with no channel active.
 ### Closed
 
 - The whole RTL at full size with `LANES` = 3, one module per file; the bench passes on it
-  (16 items: eleven runs, about 37 s together).
-- The Python reference model and its vectors (`make vectors`), with 127 model tests.
-- Coverage and mutants pass in the sign-off command, and CI runs both.
-- The project's own four-state reset simulation (`make fourstate`) and scan shift
-  simulation (`make scan-shift`, and `make scan-shift-final` on the routed layout), each seen
-  to fail on its bad input. On r14's routed netlist all 43 chains give their patterns back.
-- Placed `clk_core` WNS of -0.375 ns at the slow corner (r11), within the -0.42 ns target.
+  (16 items: eleven runs, about 37 s together). The Python reference model and its vectors
+  (`make vectors`), with 127 model tests. Coverage and mutants pass in the sign-off command,
+  and CI runs both.
+- The four-state reset simulation (`make fourstate`) and the scan shift simulation (`make
+  scan-shift`, `make scan-shift-final`), each seen to fail on its bad input. On r14's routed
+  netlist all 43 chains give their patterns back.
 - Constraints for both modes; the floorplan check and flow checks, each seen to reject a bad
-  input; `signoff run --early` passes lock, sdc, constrained and exceptions.
-- The clock trunk, regional gates and leaf trees (`flow/clock_tree.tcl`,
-  `flow/after_clock_tree.tcl`) and the per-region clock report (`make clock-report`, and
-  `make clock-report-final` on the routed layout, seen to fail on a macro clock pin moved onto
-  the trunk). On r14's routed layout every clock target is met: insertion 2.361 to 2.634 ns,
-  skew 0.272 ns. Clock buffers drive at most 8 loads (the sign-off command's fanout check
-  passes on r14).
+  input; `signoff run --early` passes lock, sdc, constrained and exceptions. Clock-domain
+  crossings listed for the sign-off command (b3965cf); crossings passes on r14.
+- Placed `clk_core` WNS of -0.375 ns at the slow corner (r11), within the -0.42 ns target.
+- The clock trunk, regional gates and leaf trees, and the per-region clock report, seen to
+  fail on a macro clock pin moved onto the trunk. On r14's routed layout every clock target
+  is met: insertion 2.361 to 2.634 ns, skew 0.272 ns. Clock buffers drive at most 8 loads
+  (the sign-off command's fanout check passes on r14).
 - The floorplan keeps every upright SRAM on the east or west edge, where no route has to
-  cross it (r14), and each macro tie cell stands beside its pin before global routing.
-- Global routing without overflow, detailed routing with no violation, antenna repair to no
-  violation, fill and GDS (r12, r14).
-- Clock-domain crossings listed for the sign-off command (b3965cf); crossings passes on r14.
-- Antenna data of the SRAMs: the kit's SRAM LEFs give an antenna gate area for every input,
-  so the router's antenna repair and the sign-off command's antenna check cover the nets
-  into them (an earlier version of this file said otherwise).
+  cross it, and each macro tie cell stands beside its pin before global routing (r14).
+  Global routing without overflow, detailed routing with no violation, antenna repair to no
+  violation, fill and GDS (r12, r14). The kit's SRAM LEFs give an antenna gate area for every
+  input, so the antenna repair and check cover the nets into them.
 - The sign-off command's full run to its verdict (r12).
 - Hand-off views from `make views` on r14's routed database: GDS, LEF, netlist, SPEF,
   Liberty at slow, typical and fast (one session each), SDC for func and shift. They are
   views of the flow's layout before the ECO, and none is committed.
 - The netlist flaw that kept the regional gates open with no channel active (df2bbe6), and a
-  bench check that fails on the flawed netlist (21cb2e6).
-- Idle power on the routed netlist with extracted parasitics: 8.47% of full load (r14), the
-  workload's outputs equal on the RTL and the netlist over 409 changes.
+  bench check that fails on the flawed netlist (21cb2e6). Idle power on the routed netlist
+  with extracted parasitics: 8.47% of full load (r14), the workload's outputs equal on the
+  RTL and the netlist over 409 changes.
 
 ### Open
 
-- **Timing ECO.** On r14's routed database the ECO (`make eco`) repairs the limits, setup and
-  hold (before it: setup -0.446 ns, hold -0.090 ns, with the flow's own extraction), but its
+- **Timing ECO.** On r14's routed database `make eco` repairs the limits, setup and hold
+  (before it: setup -0.446 ns, hold -0.090 ns, with the flow's own extraction), but its
   incremental detailed route of 3,182 nets stopped with DRT-0206: six nets, one of them a
   new hold buffer's input, lost their connection in the router's post-processing.
   `ECO_REROUTE_ALL=1` routes every net again instead. On r14 it routed with no violation
-  and no antenna violation after three rounds, and the sign-off command's slack check on it
-  reads setup -0.108 ns and hold -0.018 ns (fast); only its parasitics, slack and electrical
-  checks have read that layout.
+  and no antenna violation after three rounds. Only the sign-off command's parasitics, slack
+  and electrical checks have read that layout.
 - **Setup and hold at sign-off** (r14 after the ECO, slack check only): setup -0.108 ns at
   the slow corner over 2 endpoints in the loop engine's arctangent; hold -0.018 ns at the
   fast corner over 3 endpoints into the channel-state SRAM's data inputs.
@@ -172,31 +135,13 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its 
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, and the four-state and scan shift simulations
-with their bad inputs. CI places without the timing- and routability-driven passes, which
-`make place` and `make final` use, since its checks do not depend on them.
-From a clean clone with an empty HOME, `.ci/run` took 17 minutes 42 seconds at f04697e, on
-a machine that was running a detailed route, a netlist simulation and the views beside it
-(11 minutes 18 seconds at b0e539d).
+with their bad inputs. From a clean clone with an empty HOME, `.ci/run` took 17 minutes 42
+seconds at f04697e, on a machine that was running a detailed route, a netlist simulation and
+the views beside it (11 minutes 18 seconds at b0e539d).
 
-Other targets: `make place`, `make cts`, `make clock-report`, `make final` (to GDS), `make
-eco` (the timing ECO on the routed layout, whose result is the one signed off and handed
-over), `make clock-report-final`, `make scan-shift-final`, `make idle-power`, `make views`
-(GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC for both modes, each in
-an OpenROAD session of its own), `make picture-routed`, `make power-sources` (regenerates
-`signoff/alness_trk.power.toml`), and `make signoff`, which rebuilds the design to the ECO's
-GDS and runs the sign-off command, the project's own checks and the views, and fails at the
-end with a list of what failed. Outputs go to `build/`.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; top `alness_trk` |
-| `tb/` | self-checking top-level testbench, four-state and scan shift benches |
-| `model/` | Python reference model and the vector generator |
-| `tests/cases/` | generated vectors and bad inputs for the project's checks |
-| `constraints/` | SDC by clock and interface, one file per mode |
-| `flow/` | flow configuration and hook scripts |
-| `signoff/` | sign-off configuration, locked limits and pending items |
-| `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table and run records |
+`make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`) and runs
+the sign-off command, the project's own checks and the views (`make views`), and fails at the
+end with a list of what failed. The stages and checks can also be made one by one: `make
+place`, `make cts`, `make clock-report`, `make final`, `make eco`, `make clock-report-final`,
+`make scan-shift-final`, `make idle-power`, `make views`, `make picture-routed` and `make
+power-sources`. Outputs go to `build/`.
