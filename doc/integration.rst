@@ -10,8 +10,8 @@ freeze, with ``LANES`` = 3. The ports and their behaviour are in *Alness-TRK int
 the floorplan is derived in *Alness-TRK specification*, section "Floorplan".
 
 Positions below are those of run r14, read from the DEF of its timing ECO. Pins, macros,
-keep-out and power grid are laid down before placement and the ECO does not move them, so
-the flow's and the ECO's databases of r14 agree on all of them. Coordinates are in microns
+keep-out and power grid are all fixed by the end of placement and the ECO does not move
+them, so the flow's and the ECO's databases of r14 agree on all of them. Coordinates are in microns
 from the block's south-west corner.
 
 Pins
