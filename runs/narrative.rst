@@ -34,8 +34,9 @@ so their figures are not comparable with r07's.
 Macros to the edges and the clock trunk (r08 to r11)
 ----------------------------------------------------
 
-Taken through the stock clock tree, r07's global route overflowed by 46,806, almost all of it
-vertical along the double row of flat SRAMs through the middle of the core. The SRAMs block
+Taken through the stock clock tree, r07's global route overflowed by 46,806, of which 42,680
+lay in tiles of no capacity along the double row of flat SRAMs through the middle of the
+core and over the keep-out. The SRAMs block
 Metal1 to Metal4 and Metal5 runs east-west, so a flat macro leaves no vertical track across
 it. r08 moved the flat SRAMs to the north and south edges and stood the others upright, and
 the global route of its placement overflowed by 150, all at the upright channel-state SRAM.
