@@ -38,6 +38,9 @@ global_connect
 # the pin, before repair runs. The buffers are kept from repair, so that it buffers the long side
 # and cannot take them out, while hold repair can still pad the short net. Clock pins and constants
 # are left out.
+# After buffer_ports, the moves and supply connections above leave the placement estimate stale,
+# and insert_buffer then stops with EST-0104 unless the wires are estimated again.
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(4.0 * $dbu)}]
