@@ -164,12 +164,15 @@ its result is part of the sign-off results rather than of this table.
      - serious
      - Bit-sync writes carry the generation that they started from and are checked in the
        cycle of the write.
-     - wipe stops a synced channel three cycles after bit sync has read its state, and
-       checks that the next assignment starts without bit sync. The timing was set from a
-       probe of internal signals, so a change of latency can move the stop off the race
-       without the run failing, and the first dump of a new assignment rebuilds bit sync's
-       words anyway, so the check passes whether or not the stale write is dropped (listed
-       in the README).
+     - Not covered, because no port can show it. A stale write can only land before the
+       next assignment's first dump, and that dump sets the channel's words up afresh (row
+       D1), so the outputs are the same whether the write is dropped or not. wipe stops a
+       synced channel while bit sync works on its last dump and checks that the next
+       assignment starts without bit sync, which covers D1's fresh start. On a copy of the
+       repository whose bit sync writes without the generation check, ``signoff run
+       signoff/alness_trk.toml --only bench`` passed all 16 items, while a print added to
+       that copy showed wipe's two stale writes of channel 23 (generation 1, table 2) taken
+       at 2,456,590 ns.
    * - D1
      - The generation table restarts at 0 after a core reset, while the back-end memories
        keep arbitrary contents (at power-up too). After the first start (generation 1),

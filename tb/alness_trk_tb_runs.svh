@@ -807,11 +807,12 @@
 
   // Channels 23 and 35 (pass 11) are stopped in a block where run is cleared. The stop is
   // handed over in pass 11, after the channel's prefetch in pass 10, so it waits and applies
-  // when the engine goes idle after pass 11. At the RTL's present latencies that is 3 cycles
-  // after bit sync reads channel 23's state for the dump from its epoch at sample 4,078, and
-  // before it reads channel 35's, which lane 2 delivers later. Bit sync must then drop its
-  // write of channel 23's state, and drop channel 35's dump at the read. Whether the stop fell
-  // there cannot be seen at the ports, so a change of those latencies can move it unnoticed.
+  // when the engine goes idle after pass 11. At the RTL's present latencies that falls while
+  // bit sync works on channel 23's dump from its epoch at sample 4,078, and before it reads
+  // channel 35's, which lane 2 delivers later. Whether bit sync then drops its stale write of
+  // channel 23's words cannot be seen at the ports, because the first dump of the next
+  // assignment sets those words up afresh. The restart checks that fresh start: the next
+  // assignment reports no bit sync until it has found the edge again.
   localparam longint RESTART_BLOCK = 8;
   localparam longint DROP_BLOCK = 12;
   localparam realtime RESTART_STOP_NS = 190000.0;
