@@ -155,50 +155,72 @@
   // Sustained load on every channel, then an idle window with samples still arriving
   localparam int LOAD_BLOCKS = 17;
 
-  // A block with passes prefetches channel 12 l + 11 in pass 10, at least 20,460 cycles
-  // (170 us) after the block completes, so a start handed over within 100 us of completion
-  // would still be in time for it
-  localparam int REST_CHANNEL = 35;
-  localparam realtime REST_HANDOVER_NS = 100000.0;
+  // With run set and no channel active or pending, a completed block gets no passes. The idle
+  // window is one such block, and every channel whose prefetch would fall late enough in it is
+  // probed: a start naming the block, handed over after the block completed, is late, while a
+  // block with passes would apply it at the channel's prefetch and make the channel active.
+  // Channel 12 l + p is prefetched in pass p - 1, which begins no earlier than p - 1 passes of
+  // 2,046 cycles after the block completed, so passes 2 to 11 can be probed in time. Passes 0
+  // and 1 come too soon for a hand-over, but a block whose passes have begun runs all twelve.
+  localparam realtime PASS_MIN_NS = 2046.0 * 8.333;
+  localparam int REST_FIRST_PASS = 2;
 
-  // With run set and no channel active or pending, a completed block gets no passes. A start
-  // naming it, handed over just after it completed, has therefore missed its prefetch and is
-  // late. Had the block run passes, the start would apply in pass 10 and the channel would
-  // become active.
-  task automatic check_rest(input longint block);
-    start_t probe;
+  // Staged before the window opens, since the staging registers are shared by all probes
+  task automatic stage_rest_probe(input longint block, output start_t probe);
+    probe = moved(start_of(0), block);
+    stage_command(probe);
+  endtask
+
+  task automatic check_rest(input longint block, input start_t probe);
     logic [31:0] data;
     logic [15:0] result;
     logic [47:0] active;
-    realtime handover_ns;
+    realtime completed;
+    realtime handed_over;
+    int probed;
+    int applied;
 
-    probe = moved(start_of(REST_CHANNEL), block);
-    stage_command(probe);
+    wait_block(block);
+    completed = u_samples.block_time[block];
     do u_ring.read(REG_BLOCK, data);
-    while (data != 32'(block + 1) && $realtime < u_samples.block_time[block] + REST_HANDOVER_NS);
+    while (data != 32'(block + 1) && $realtime < completed + PASS_MIN_NS);
     if (data != 32'(block + 1))
       fail($sformatf("BLOCK reads %0d after block %0d completed at the pins", data, block));
-    trigger(CMD_START, REST_CHANNEL);
-    add_assignment(REST_CHANNEL, 1'b1, block, probe);
-    handover_ns = $realtime - u_samples.block_time[block];
-    if (handover_ns > REST_HANDOVER_NS)
-      fail($sformatf("the start naming block %0d was handed over %0.0f ns after the block completed, too late to tell whether it had passes",
-                     block, handover_ns));
 
-    // Late at once, or applied and then dropped at the channel's next prefetch. That prefetch
-    // falls in pass 10 of the next block, about 430 us after the named block completed, and the
-    // sample file ends 500 us after it.
-    wait_commands(commands_issued, 1.0e5, result);
-    if (result[7:0] == {RES_APPLIED, 6'(REST_CHANNEL)}) expect_late_report(REST_CHANNEL, 4.5e5);
-    else if (result[7:0] != {RES_LATE, 6'(REST_CHANNEL)})
-      fail($sformatf("CMD_RESULT %h after a start naming block %0d, which completed at rest", result, block));
-    drop_newest_reference(REST_CHANNEL);
-    $display("start naming block %0d at rest, handed over %0.0f ns after it completed: CMD_RESULT %h",
-             block, handover_ns, result);
+    // Pass by pass, each lane's channel
+    probed = 0;
+    applied = 0;
+    for (int p = REST_FIRST_PASS; p < 12; p++)
+      for (int l = 0; l < LANES; l++) begin
+        int channel;
+        channel = 12 * l + p;
+        trigger(CMD_START, channel);
+        handed_over = $realtime;
+        add_assignment(channel, 1'b1, block, probe);
+        drop_newest_reference(channel);
+        if (handed_over > completed + real'(p - 1) * PASS_MIN_NS)
+          fail($sformatf("the start of channel %0d naming block %0d was handed over %0.0f ns after the block completed, too late to tell whether it had passes",
+                         channel, block, handed_over - completed));
+        wait_commands(commands_issued, 1.0e5, result);
+        if (result[7:0] == {RES_APPLIED, 6'(channel)}) applied++;
+        else if (result[7:0] != {RES_LATE, 6'(channel)})
+          fail($sformatf("CMD_RESULT %h after a start of channel %0d naming block %0d, which completed at rest", result, channel, block));
+        probed++;
+      end
+    $display("starts naming block %0d at rest: %0d channels, the last handed over %0.0f ns after it completed, %0d late at once",
+             block, probed, handed_over - completed, probed - applied);
+
+    // A start that was written pending is dropped at its prefetch in the next block, which
+    // runs because of it
+    wait_block(block + 1);
+    if (applied > 0) begin
+      commands_issued += applied;
+      wait_commands(commands_issued, 4.5e5, result);
+    end
     read_active(active);
-    if (active[REST_CHANNEL])
-      fail($sformatf("channel %0d became active at block %0d, which completed with run set and no channel active, so the engine ran passes at rest",
-                     REST_CHANNEL, block));
+    if (active != '0)
+      fail($sformatf("ACTIVE reads %h after starts naming block %0d, which completed with run set and no channel active, so the engine ran passes at rest",
+                     active, block));
   endtask
 
   task automatic run_workload();
@@ -210,6 +232,7 @@
     longint first_block;
     longint load_end;
     longint idle_block;
+    start_t probe;
     int idle_records;
     int checked;
 
@@ -235,11 +258,12 @@
     if (active != '0) fail($sformatf("ACTIVE reads %h with every channel stopped", active));
     u_ring.write(REG_CONTROL, 32'h3);
 
-    // idle window with run set and no channel active
+    // idle window with run set and no channel active, in which the engine rests
     idle_block = load_end + 2;
+    stage_rest_probe(idle_block, probe);
     wait_block(idle_block);
     idle_records = received.size();
-    wait_block(idle_block + 1);
+    check_rest(idle_block, probe);
     if (received.size() != idle_records)
       fail($sformatf("%0d records in the idle window", received.size() - idle_records));
 
@@ -258,9 +282,6 @@
     if (swap_max[15:0] > 16'd40 || swap_max[15:0] == 16'd0)
       fail($sformatf("longest swap %0d cycles, the specification allows 1 to 40", swap_max[15:0]));
     if (wait_max[15:0] == 16'd0) fail("WAIT_MAX reads 0 after a loaded run");
-
-    // the engine rests once the window is over
-    check_rest(idle_block + 1);
 
     // every channel reports up to the end of the load
     for (int c = 0; c < CHANNELS; c++) begin
