@@ -257,7 +257,7 @@ VIEW_MODES = func shift
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(if $(VIEWS_PLACED),VIEWS_PLACED=1) \
   $(OPENROAD) $(ROOT)/flow/views.tcl
 
-views: views-gds views-lef views-netlist views-liberty views-sdc
+views: views-gds views-lef views-netlist $(if $(VIEWS_PLACED),,views-spef) views-liberty views-sdc
 
 views-gds:
 	mkdir -p $(VIEWS_DIR)
@@ -268,12 +268,14 @@ views-lef views-netlist views-spef:
 	cd $(ROOT) && VIEW=$(subst views-,,$@) $(VIEWS_OPENROAD) > $(VIEWS_DIR)/$(subst views-,,$@).log 2>&1 || \
 	  { tail -20 $(VIEWS_DIR)/$(subst views-,,$@).log; exit 1; }
 
+# Each corner in a session of its own: with several corners loaded, write_timing_model gives
+# the fast view the slow corner's clock-to-output.
 views-liberty: $(if $(VIEWS_PLACED),,views-spef)
 	mkdir -p $(VIEWS_DIR)
-	cd $(ROOT) && for corner in $(VIEW_CORNERS); do \
-	  VIEW=liberty VIEW_CORNER=$$corner $(VIEWS_OPENROAD) > $(VIEWS_DIR)/liberty_$$corner.log 2>&1 || \
-	    { tail -20 $(VIEWS_DIR)/liberty_$$corner.log; exit 1; }; \
-	done
+	cd $(ROOT) && for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW=liberty VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEWS_OPENROAD) > $(VIEWS_DIR)/liberty_$${mode}_$$corner.log 2>&1 || \
+	    { tail -20 $(VIEWS_DIR)/liberty_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 
 views-sdc: $(if $(VIEWS_PLACED),,views-spef)
 	mkdir -p $(VIEWS_DIR)

@@ -21,8 +21,9 @@ dict set corners fast cells sg13g2_stdcell_fast_1p32V_m40C
 dict set corners fast macros fast_1p32V_m55C
 
 # Wire capacitance of each corner against the nominal extraction
-# The kit's extraction rules are nominal only. Its maximum and minimum Magic rule sets lie
-# about 12% either side, so the slow and fast parasitics are the nominal ones scaled by that.
+# The slow and fast parasitics are the nominal extraction with its capacitance scaled by 12%
+# either way, the sign-off command's corners. The kit's Magic rule sets are no base for them:
+# on r14's routed layout their nominal set gave 2.8 times the capacitance of the flow's rules.
 dict set corners slow capacitance 1.12
 dict set corners typ capacitance 1.0
 dict set corners fast capacitance 0.88
@@ -49,13 +50,25 @@ proc read_parasitics {corner} {
   if {[info exists ::env(VIEWS_PLACED)]} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
-  } else {
-    set spef $out/${design}_$corner.spef
-    if {![file isfile $spef]} {
-      error "views: no parasitics $spef, write the spef view first"
-    }
-    read_spef $spef
+    return "estimated from placement"
   }
+  set spef $out/${design}_$corner.spef
+  if {![file isfile $spef]} {
+    error "views: no parasitics $spef, write the spef view first"
+  }
+  read_spef $spef
+  return "extracted, [file tail $spef]"
+}
+
+# write_sdc and write_timing_model drop comments, so each view opens with its own notes
+proc prepend_notes {file notes} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set output [open $file w]
+  puts $output $notes
+  puts -nonewline $output $text
+  close $output
 }
 
 switch $view {
@@ -100,20 +113,37 @@ switch $view {
 
   liberty {
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
     read_corner $corner
     read_db $::env(VIEWS_DB)
-    read_parasitics $corner
+    set parasitics [read_parasitics $corner]
 
     # The model is written without the ports' driving cell, which write_timing_model would
     # otherwise count into every arc and so show the integrator less hold than flat timing does.
     rename set_driving_cell set_driving_cell_kept
     proc set_driving_cell {args} {}
-    read_mode func
+    read_mode $mode
     rename set_driving_cell {}
     rename set_driving_cell_kept set_driving_cell
 
     set_clock_latency -source 0 [all_clocks]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+    set name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+    write_timing_model -library_name $name -cell_name $design $out/$name.lib
+
+    if {$mode eq "func"} {
+      set scope "The scan ports' arcs here are those of the functional mode. Scan shift is timed in\n   ${design}_shift_$corner.lib, from the scan shift constraints."
+    } else {
+      set scope "This view is for scan shift only. The functional ports are timed in\n   ${design}_$corner.lib, from the functional constraints."
+    }
+    set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+    prepend_notes $out/$name.lib [join [list \
+      "/* $design, $mode mode, corner [dict get $corners $corner cells], parasitics $parasitics." \
+      "   Written by flow/views.tcl from constraints/${design}_$mode.sdc with $clocks clocks" \
+      "   and no driving cell on the ports. Clock pins carry the insertion delay of the tree as" \
+      "   clock tree path arcs. $scope" \
+      "   scan_en and test_mode are held by case analysis in both modes and carry no arc. The" \
+      "   reset pins carry only a recovery check, since they are asserted asynchronously and" \
+      "   removal against their pin edge is a false path. */"] "\n"]
   }
 
   sdc {
@@ -123,16 +153,9 @@ switch $view {
     read_parasitics slow
     read_mode $mode
     write_sdc -no_timestamp $out/${design}_$mode.sdc
-
-    # write_sdc drops comments, so the file points to the source of each exception's reason
-    set file [open $out/${design}_$mode.sdc]
-    set text [read $file]
-    close $file
-    set file [open $out/${design}_$mode.sdc w]
-    puts $file "# $design, $mode mode, written by flow/views.tcl from constraints/${design}_$mode.sdc,"
-    puts $file "# which gives the reason for every exception"
-    puts -nonewline $file $text
-    close $file
+    prepend_notes $out/${design}_$mode.sdc [join [list \
+      "# $design, $mode mode, written by flow/views.tcl from constraints/${design}_$mode.sdc," \
+      "# which gives the reason for every exception"] "\n"]
   }
 
   default {
