@@ -284,6 +284,33 @@ views-sdc: $(if $(VIEWS_PLACED),,views-spef)
 	    { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
 
+# Read-back of the views: pins of the netlist, LEF and Liberty agree, every data port has its arcs
+# against its clock at each corner, the SPEF differ by corner, and the SDC read on the netlist.
+.PHONY: views-check views-check-bad
+VIEWS_CHECK_STEPS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),liberty:$(mode):$(corner)) corners:$(mode)) \
+  $(foreach mode,$(VIEW_MODES),sdc:$(mode))
+VIEWS_CHECK_LOG = $(VIEWS_DIR)/check.log
+views-check:
+	@rm -f $(VIEWS_CHECK_LOG) $(VIEWS_DIR)/check_*; failed=""; \
+	for step in $(VIEWS_CHECK_STEPS); do \
+	  IFS=: read view mode corner <<< "$$step"; log=$(VIEWS_DIR)/check_$${step//:/_}.log; \
+	  CHECK_VIEW=$$view CHECK_MODE=$$mode CHECK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(OPENROAD) $(ROOT)/flow/check_views.tcl > $$log 2>&1 || failed="$$failed $$step"; \
+	  grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' $$log | tee -a $(VIEWS_CHECK_LOG); \
+	done; \
+	if [ -n "$$failed" ]; then echo "views check failed:$$failed"; exit 1; fi
+
+# The check must reject a copy of the views whose fast Liberty view lost the hold arc of meas_ready
+VIEWS_BAD_DIR ?= $(VIEWS_DIR)_bad
+views-check-bad:
+	$(PYTHON) $(ROOT)/tests/cases/views_bad/remove_arc.py --views $(VIEWS_DIR) --out $(VIEWS_BAD_DIR) \
+	  --library alness_trk_fast.lib --pin meas_ready --timing-type hold_rising
+	@if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_BAD_DIR) > /dev/null; then \
+	  echo "the views check accepted a view without the hold arc of meas_ready"; exit 1; \
+	elif grep -q "^FAIL: meas_ready has no hold arc against clk_core in alness_trk_fast.lib" $(VIEWS_BAD_DIR)/check.log; then \
+	  grep "^FAIL" $(VIEWS_BAD_DIR)/check.log; echo "the views check rejected the missing arc, as expected"; \
+	else echo "the views check failed without naming the missing arc"; exit 1; fi
+
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command, the project's own checks
 # and the views. Every step runs even when one before it failed, and the run then fails at the end
 # with a list of what failed. Each step is a make of its own, so that make -n only prints them.
