@@ -44,9 +44,12 @@ proc annotate_corners {nominal stem} {
 
 proc report_corners {label} {
   foreach corner $::env(CORNERS) {
-    puts [format "ECO %-6s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f ns" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    puts [format "ECO %-6s %-4s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f ns  %s" $label $corner \
+      $setup [sta::total_negative_slack -max -corner $corner] \
+      $hold [sta::total_negative_slack -min -corner $corner] \
+      [expr {$setup < 0 || $hold < 0 ? "MISSED" : "met"}]]
   }
 }
 
@@ -119,23 +122,26 @@ rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 
 # Legalize the touched cells only
-# Every other placed cell is locked, so that the routed neighbourhood stays where it is.
-set locked {}
-set touched 0
+# Every other placed cell is held FIRM, so that the routed neighbourhood stays where it is. The
+# pre-route hook is sourced here, because it moves macro tie cells and legalizes them. In r14 it
+# ran after the changed nets had been chosen: it moved 8 ties beside the bit-sync histogram, its
+# legalization then shifted 19 cells there by up to 22.8 um from under their kept wires, and the
+# detailed router ended with six open nets (DRT-0206). Tie cells stay free, since the hook sets
+# their location directly, which a held cell refuses (ODB-0359).
+set held {}
 dict for {name place} [placements] {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    incr touched
     continue
   }
   set inst [$block findInst $name]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^sg13g2_tie} [lindex $place 0]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
   }
 }
-puts "ECO touched $touched instances"
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 detailed_placement
-foreach inst $locked {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -144,13 +150,17 @@ check_placement -verbose
 # A net is rerouted when its pins changed or when one of its cells is new, resized or moved.
 set places_after [placements]
 set rerouted {}
+set changed_pins 0
 dict for {name pins} [connections] {
   if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
     dict set rerouted $name 1
+    incr changed_pins
   }
 }
+set touched 0
 dict for {name place} $places_after {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    incr touched
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -159,26 +169,11 @@ dict for {name place} $places_after {
     }
   }
 }
+puts "ECO touched $touched instances, $changed_pins nets with new or changed pins"
 
-# The detailed router misreads a wire point with an explicit extension (DRT-1010). It writes such
-# points itself where a wire ends on a block pin, so every net that has one is routed again.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin [$net getWire]
-  for {set code [$decoder next]} {$code != $odb::dbWireDecoder_END_DECODE} {set code [$decoder next]} {
-    if {$code == $odb::dbWireDecoder_POINT_EXT} {
-      dict set rerouted [$net getName] 1
-      break
-    }
-  }
-}
-
-# With ECO_REROUTE_ALL=1 every signal and clock net is routed again. r14's incremental route
-# (3,182 nets) ended with DRT-0206: six nets, among them a new hold buffer's input, lost their
-# connection in the router's post-processing.
+# With ECO_REROUTE_ALL=1 every signal and clock net is routed again. On r14 that took 1 h 50 min
+# at 8 threads, against 48 min at 4 for the changed nets alone, and it left hold at the fast
+# corner at -0.018 ns, against +0.047 ns.
 if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -201,7 +196,10 @@ puts "ECO nets to reroute [dict size $rerouted], wires removed $destroyed"
 # Routing
 # The global router takes only the nets without wires, so it routes exactly the changed ones. Its
 # incremental mode does not serve here, since the repair ran outside it and left stale guides.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# A cell that moves from here on would leave a kept wire open, so placement is checked first.
+if {[placements] ne $places_after} {
+  error "cells moved after the changed nets were chosen"
+}
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 detailed_route -output_drc $route_drc -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1
@@ -209,7 +207,8 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $route_drc -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "ECO antenna repair rounds $round, nets still violating $antennas"
 if {![design_is_routed -verbose]} {
   error "the ECO left nets unrouted"
 }
