@@ -274,6 +274,15 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM pin buffers free again
+# Hold repair stops with RSZ-3009 when the load that it must pad is a buffer kept from repair, so
+# the buffers beside the SRAM pins are released once placement's repair has buffered the long side.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sram_pin_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
