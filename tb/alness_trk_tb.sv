@@ -714,7 +714,7 @@ module alness_trk_tb;
     end while ($realtime < deadline);
     result = data[15:0];
     if (data[15:8] != 8'(count))
-      fail($sformatf("CMD_RESULT count %0d, expected %0d after %0.0f ns", data[15:8], 8'(count), limit_ns));
+      fail($sformatf("CMD_RESULT count %0d, expected %0d after %0.0f ns", data[15:8], count % 256, limit_ns));
   endtask
 
   task automatic read_active(output logic [47:0] mask);

@@ -412,12 +412,58 @@
     if (8'(result[15:8]) != 8'(commands_issued)) commands_issued = int'(result[15:8]);
   endtask
 
+  // Channels started alike in one pass of different lanes work the same samples in the same
+  // cycles, so they report the same records, across a sample reset too. The reset leaves such
+  // channels loaded inactive for the rest of the dropped block, and a lane that touched their
+  // history then would restore other running sums for them in the next block.
+  localparam int AGREE_PASS = 11;
+
+  typedef record_t record_list_t[$];
+
+  function automatic record_list_t records_before(input int channel, input longint until_block);
+    record_list_t list;
+    foreach (received[r])
+      if (int'(received[r].channel) == channel && longint'(received[r].block) < until_block) list.push_back(received[r]);
+    return list;
+  endfunction
+
+  task automatic check_lanes_agree(input longint after_block, input longint until_block);
+    record_list_t first;
+    record_list_t other;
+    int later;
+    bit differ;
+    first = records_before(AGREE_PASS, until_block);
+    later = 0;
+    foreach (first[k]) if (longint'(first[k].block) > after_block) later++;
+    if (later == 0)
+      fail($sformatf("channel %0d reported nothing after block %0d, where the lanes were to be compared", AGREE_PASS, after_block));
+    for (int l = 1; l < LANES; l++) begin
+      other = records_before(12 * l + AGREE_PASS, until_block);
+      differ = other.size() != first.size();
+      if (differ)
+        fail($sformatf("channel %0d gave %0d records before block %0d, channel %0d started alike %0d",
+                       12 * l + AGREE_PASS, other.size(), until_block, AGREE_PASS, first.size()));
+      for (int k = 0; k < first.size() && !differ; k++) begin
+        differ = first[k].gen != other[k].gen || first[k].mode != other[k].mode || first[k].flags != other[k].flags ||
+                 first[k].cn0 != other[k].cn0 || first[k].block != other[k].block || first[k].sample != other[k].sample ||
+                 first[k].frac != other[k].frac || first[k].carr != other[k].carr;
+        if (differ)
+          fail($sformatf("channel %0d record at block %0d sample %0d frac %h carrier %h, channel %0d started alike at block %0d sample %0d frac %h carrier %h",
+                         other[k].channel, other[k].block, other[k].sample, other[k].frac, other[k].carr,
+                         first[k].channel, first[k].block, first[k].sample, first[k].frac, first[k].carr));
+      end
+    end
+    $display("pass %0d: the lanes' records compared, %0d each, %0d of them after block %0d", AGREE_PASS,
+             first.size(), later, after_block);
+  endtask
+
   // A reset of the sample domain alone
   task automatic run_reset_smp();
     start_t pending;
     start_t again;
     longint block;
     longint named;
+    longint dropped;
     logic [31:0] block_before;
     logic [31:0] block_after;
     logic [47:0] active;
@@ -426,9 +472,11 @@
     bring_up();
     next_start_block(block, 1);
     start_channel(fast_start(0, block));
+    for (int l = 0; l < LANES; l++) start_channel(fast_start(12 * l + AGREE_PASS, block));
 
     // channel 5's start names the block that the reset drops before pass 4 prefetches it
     named = block + 2;
+    dropped = named;
     pending = fast_start(5, named);
     start_channel(pending);
     wait_block(named);
@@ -495,6 +543,7 @@
     if (records_of(5, channel_gen[5]) != 0 || records_of(20, channel_gen[20]) != 0)
       fail("records from a start whose block never ran");
     #20000;
+    check_lanes_agree(dropped, u_samples.last_block - 1);
     common_checks(1'b0);
   endtask
 
