@@ -617,7 +617,7 @@
     u_stream.ready_percent = 50;
     while (!u_stream.have_first) @(posedge clk_core);
     u_stream.stall = 1'b1;
-    #1.2e6;
+    #0.6e6;
     u_stream.stall = 1'b0;
     u_stream.ready_percent = 100;
     received_before = received.size();
@@ -627,7 +627,7 @@
       if (!reported_after(c, resume_block)) fail($sformatf("channel %0d gave no record after the stall", c));
     end
 
-    if (seq_gaps == 0) fail("a 1.2 ms stall dropped no record");
+    if (seq_gaps == 0) fail("a 0.6 ms stall dropped no record");
     $display("stall: %0d records dropped, %0d received after it", seq_gaps, received.size() - received_before);
     common_checks(1'b1);
   endtask
@@ -788,7 +788,7 @@
   endtask
 
   // Pull-in from Doppler errors, starts naming a block, late and invalid starts
-  localparam longint TRACK_BLOCKS = 32;
+  localparam longint TRACK_BLOCKS = 29;
 
   task automatic run_track();
     logic [15:0] result;
@@ -834,10 +834,10 @@
     if (records_of(28, 4'd1) + records_of(29, 4'd1) != 0) fail("records from a refused start");
 
     // The checkpoints allow the start's Doppler error for 20 ms, past the end of this run, so
-    // the 25 and 50 Hz starts are also held to the 30 Hz floor from 7 ms after their start
+    // the 25 and 50 Hz starts are also held to the 30 Hz floor from 6 ms after their start
     // (the reference model is within 15 Hz by 5.2 ms)
-    check_pulled_in(13, without_error(start_of(13), 25.0).carr_freq, block + 28);
-    check_pulled_in(26, without_error(start_of(26), 50.0).carr_freq, block + 28);
+    check_pulled_in(13, without_error(start_of(13), 25.0).carr_freq, block + 24);
+    check_pulled_in(26, without_error(start_of(26), 50.0).carr_freq, block + 24);
     common_checks(1'b0);
   endtask
 
@@ -850,10 +850,10 @@
       count++;
       error_words = int'(received[r].carr - truth);
       if (error_words > int'(30.0 * WORDS_PER_HZ) || -error_words > int'(30.0 * WORDS_PER_HZ))
-        fail($sformatf("channel %0d is %0.1f Hz off the signal at block %0d, 7 ms after its start",
+        fail($sformatf("channel %0d is %0.1f Hz off the signal at block %0d, 6 ms after its start",
                        channel, real'(error_words) / WORDS_PER_HZ, received[r].block));
     end
-    if (count == 0) fail($sformatf("channel %0d gave no record 7 ms after its start", channel));
+    if (count == 0) fail($sformatf("channel %0d gave no record 6 ms after its start", channel));
   endtask
 
   // Bit sync and the wipe on the bench's own signal, where a 20-period bit lasts 10 blocks.
