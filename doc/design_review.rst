@@ -11,9 +11,9 @@ design, and their fix column says how the design settles each of them.
 
 Severity is serious where the block gives wrong results or misses a target, moderate where
 it works only with margin taken from elsewhere and minor otherwise. The cover names the
-testbench run or the flow report that shows the case. It reads "planned" until that run
-exists in the testbench or the flow. A cover without "planned" names a run that exists, and
-its result is part of the sign-off results rather than of this table.
+testbench run (``+test=NAME``), the make target or the run record (``runs/``) that shows the
+case, or says "not covered" and why. The results themselves belong to the sign-off results
+rather than to this table.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,10 @@ its result is part of the sign-off results rather than of this table.
      - serious
      - Every ``clk_core`` sink is balanced to one insertion. Enable paths lose about 1.2 ns
        and come straight from a flop beside their gate.
-     - per-region insertion and skew report, sign-off gating checks (planned)
+     - ``make clock-report`` and ``make clock-report-final``, whose skew covers every
+       ``clk_core`` sink with the macro clock pins. Run r14 records 0.272 ns on the routed
+       layout. ``make clock-report-bad`` shows the report rejecting a macro clock pin on the
+       trunk.
    * - R8
      - The locked cell count of 62,000 lets synthesis reach 93,000 cells, which would not
        fit.
@@ -98,27 +101,33 @@ its result is part of the sign-off results rather than of this table.
      - No change to the locked limits. The command's figures count registers only, so the
        project's per-region script measures both, macro clock pins included, and fails
        ``make signoff`` on a miss.
-     - that script, seen to fail once on a bad input (planned)
+     - ``make clock-report`` and ``make clock-report-final`` (insertion 2.361 to 2.634 ns on
+       r14's routed layout, run r14), seen to fail on the bad input of ``make
+       clock-report-bad``
    * - R10
      - One back-end gate covered a region of about 1,290 by 1,140 um, whose leaf tree of 1.0
        to 1.3 ns broke the 2.7 ns insertion limit.
      - moderate
      - Separate gates for nav bits, bit sync, wipe and loop engine, each compact at its tap.
-     - per-region report after clock tree synthesis (planned)
+     - ``make clock-report`` after clock tree synthesis, with insertion and skew for each
+       region. Run r14 records 2.400 to 2.659 ns over all ``clk_core`` sinks after the tree.
    * - R11
      - Port B of the sample ring takes 6.56 to 6.63 ns at the slow corner, 6.97 ns with the
        derate, leaving 1.12 ns rather than the 1.3 ns budgeted.
      - moderate
      - Each read path is budgeted from its own macro's view, with the capture flops at the
        macro pins.
-     - slow-corner read paths in the first placed-timing run record (planned)
+     - run r03, whose placed timing gave every SRAM read path +0.14 to +2.04 ns of slack,
+       and run r14, where the sign-off command's slack check on the ECO's layout finds its
+       only two setup misses in the arctangent
    * - R12
      - At ``LANES`` = 5 the rows hold no fifth history and no fifth lane region.
      - moderate
      - The floorplan script finds three to five histories by query. The first half, rounded
        up, goes in the north row and the rest in the south row east of the trunk channel. The
        histogram moves inside the core when the south row is full.
-     - runs r07 and r09 at ``LANES`` = 3. Floorplans at 4 and 5 from this script are planned.
+     - runs r07 and r09 at ``LANES`` = 3. Not covered at four and five lanes, because no
+       floorplan has been built there and the design is built at three.
    * - S1
      - The carrier loop stayed open until bit sync. A 50 Hz start error puts a null into
        every 20 ms sum, so the phase loop never pulls in, and a 25 Hz error flips the prompt
@@ -142,7 +151,9 @@ its result is part of the sign-off results rather than of this table.
      - serious
      - Reset handshake. The resetting side sets a sticky request, the other side blocks the
        structure, clears its side synchronously and acknowledges.
-     - reset_core, reset_smp and reset_ring. The clock-domain crossing check is planned.
+     - reset_core, reset_smp and reset_ring for the behaviour, and the sign-off command's
+       crossings check for the structure, which passed 10 of 10 items on r12's layout once
+       the crossings were listed (run r12's sign-off record)
    * - S4
      - Nav-bit predictions had no defined alignment to bit periods and no expiry, so the
        wipe went on with stale bits after the last loaded one.
@@ -185,8 +196,10 @@ its result is part of the sign-off results rather than of this table.
        ``first``, and at that dump both units set up the channel's words afresh instead of
        reading them. The memories hold no generation, so one that comes round again after 16
        restarts cannot revive old words either.
-     - reset_core, which restarts a channel after a core reset with a bit-sync margin of 0.
-       Track under gate-level simulation from random memory contents is planned.
+     - reset_core, which starts channel 0 again after each core reset and fails if its
+       first record carries bit sync or any other old state. The sign-off command's gatesim
+       check runs every bench run on the netlists from random memory contents and from all
+       ones, and passed 22 of 22 items on r12 (run r12's sign-off record).
    * - D2
      - A reset request and the pointer that it guards pass equal synchronizer depths. If
        the request resolves a cycle later than the pointer, the other side sees, for one
@@ -198,16 +211,18 @@ its result is part of the sign-off results rather than of this table.
        its copy of the request falls, through its acknowledge flop, so a pointer bit that
        resolves a cycle later than the request is never used. The scheduler waits four more
        cycles before it takes its block origin from the sample pointer.
-     - not visible in simulation, which has no metastability. Inspection of
-       ``trk_async_fifo`` and ``trk_scheduler`` (planned)
+     - Not covered. Simulation has no metastability, so no run shows a pointer bit that
+       resolves a cycle late, and no review of ``trk_async_fifo`` and ``trk_scheduler``
+       against this case has been recorded.
    * - D3
      - The sample ring is turned by 90 degrees, so its Metal4 supply pins run east-west,
        parallel to the Metal5 straps, which cannot cross them.
      - moderate
      - TopMetal1 straps over the macro with via stacks down to its Metal4 pins. The edge
        floorplan of D8 turns three more macros, which are fed the same way.
-     - power-grid step of run r09, which builds this grid for all four upright macros. The
-       sign-off grid and IR checks are planned.
+     - power-grid step of run r09, which builds this grid for all four upright macros, and
+       the sign-off command's grid and ir checks, which passed on r12 (run r12's sign-off
+       record). Run r14 records a drop of 0.04% on each rail.
    * - D4
      - A reassigning start or a stop of an active channel waits for that channel's
        prefetch, which does not come while run is clear or the sample clock is stopped. A
@@ -268,5 +283,5 @@ its result is part of the sign-off results rather than of this table.
        channel state stands inside the core, the histogram joins the south row, and the
        core's scan pins move to the north edge.
      - runs r07 and r08. The global route of r08's placement, with the clock nets unbuilt,
-       overflowed by 150, all at the upright channel-state macro. A route with the clock
-       tree built is planned.
+       overflowed by 150, all at the upright channel-state macro. Run r14, with the clock
+       tree built and CS at the east edge, routed without overflow.
