@@ -46,20 +46,23 @@ cts: restart
 
 # Insertion delay and skew by clock region, the gated share and the gate enables, at the slow corner
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/base
-CLOCK_REPORT_RUN = $(ORFS) run CORNERS=slow CLOCK_DB=4_cts.odb CLOCK_SDC=4_cts.sdc
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/alness_trk/base
+CLOCK_WIRE_LAYER := $(shell sed -n 's/^export CLOCK_WIRE_LAYER *= *//p' $(ROOT)/flow/config.mk)
+CLOCK_REPORT_OPENROAD = FLOW_HOME=$(FLOW_HOME) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) $(OPENROAD) $(ROOT)/flow/clock_report.tcl
 clock-report: cts
-	$(CLOCK_REPORT_RUN) RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report \
-	  CLOCK_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/alness_trk/base/clock_report.txt
+	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_SDC=$(FLOW_RESULTS)/4_cts.sdc CLOCK_REPORT=$(FLOW_REPORTS)/clock_report.txt \
+	  $(CLOCK_REPORT_OPENROAD) 2>&1 | tee $(FLOW_LOGS)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 
 # The same report on the routed layout with its extracted parasitics
 .PHONY: clock-report-final
 clock-report-final: eco
-	$(ORFS) run FLOW_VARIANT=eco CORNERS=slow CLOCK_DB=6_final.odb CLOCK_SDC=6_final.sdc \
-	  CLOCK_SPEF=$(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco/6_final.spef \
-	  RUN_SCRIPT=$(ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final \
-	  CLOCK_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/alness_trk/base/clock_report_final.txt
+	CLOCK_DB=$(ECO_DB) CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CLOCK_REPORT=$(FLOW_REPORTS)/clock_report_final.txt \
+	  $(CLOCK_REPORT_OPENROAD) 2>&1 | tee $(FLOW_LOGS)/clock_report_final.log; test $${PIPESTATUS[0]} -eq 0
 
-# The report must reject a clk_core macro clock pin that hangs on the trunk
+# The report must reject a clk_core macro clock pin that hangs on the trunk. The case edits the
+# database in the flow's own session, which then runs the report.
+CLOCK_REPORT_RUN = $(ORFS) run CORNERS=slow CLOCK_DB=4_cts.odb CLOCK_SDC=4_cts.sdc
 clock-report-bad: cts
 	@if $(CLOCK_REPORT_RUN) RUN_SCRIPT=$(ROOT)/tests/cases/clock_report_bad/macro_on_trunk.tcl \
 	  RUN_LOG_NAME_STEM=clock_report_bad CLOCK_REPORT=$(FLOW_LOGS)/clock_report_bad.txt; then \
@@ -67,6 +70,37 @@ clock-report-bad: cts
 	elif grep -q "FAIL: macro clock pin .* is not behind a gate" $(FLOW_LOGS)/clock_report_bad.txt; then \
 	  echo "clock_report rejected the macro clock pin on the trunk, as expected"; \
 	else echo "clock_report failed without naming the macro clock pin"; exit 1; fi
+
+# Per-region report of the final layout: the clock report and the idle power ratio in one, judged
+# against the specification's targets. Both parts run even when one misses a target, and the
+# report then fails with every miss listed.
+REGION_WORK ?= $(ROOT)/build/region_report
+REGION_DB ?= $(ECO_DB)
+REGION_SDC ?= $(ECO_RESULTS)/6_final.sdc
+REGION_SPEF ?= $(ECO_RESULTS)/6_final.spef
+.PHONY: region-report region-report-bad
+region-report: $(if $(filter $(ECO_DB),$(REGION_DB)),eco)
+	mkdir -p $(REGION_WORK) && rm -f $(REGION_WORK)/clock_report.txt $(REGION_WORK)/region_report.txt
+	-CLOCK_DB=$(REGION_DB) CLOCK_SDC=$(REGION_SDC) CLOCK_SPEF=$(REGION_SPEF) CLOCK_REPORT=$(REGION_WORK)/clock_report.txt \
+	  $(CLOCK_REPORT_OPENROAD) > $(REGION_WORK)/clock_report.log 2>&1
+	-$(MAKE) --no-print-directory idle-power POWER_DB=$(REGION_DB) POWER_SPEF=$(REGION_SPEF) POWER_WORK=$(REGION_WORK)/power \
+	  > $(REGION_WORK)/idle_power.log 2>&1
+	$(PYTHON) $(ROOT)/flow/region_report.py --clock $(REGION_WORK)/clock_report.txt \
+	  --power $(REGION_WORK)/power/idle/idle_power.rpt --out $(REGION_WORK)/region_report.txt
+
+# The report must reject copies of those two reports with one region's insertion delay over the
+# limit and the gate enable section cut out
+REGION_BAD = $(REGION_WORK)/bad
+region-report-bad:
+	$(PYTHON) $(ROOT)/tests/cases/region_report_bad/break_reports.py --clock $(REGION_WORK)/clock_report.txt \
+	  --power $(REGION_WORK)/power/idle/idle_power.rpt --out $(REGION_BAD)
+	@if $(PYTHON) $(ROOT)/flow/region_report.py --clock $(REGION_BAD)/clock_report.txt --power $(REGION_BAD)/idle_power.rpt \
+	  --out $(REGION_BAD)/region_report.txt > /dev/null; then \
+	  echo "the region report accepted the broken reports"; exit 1; \
+	elif grep -q "^FAIL: clk_core insertion 2.950 ns to a flop in g_lane\[0\] is over 2.7 ns" $(REGION_BAD)/region_report.txt && \
+	  grep -q "^FAIL: section missing: gate enable setup slack" $(REGION_BAD)/region_report.txt; then \
+	  grep "^FAIL" $(REGION_BAD)/region_report.txt; echo "the region report rejected the broken reports, as expected"; \
+	else echo "the region report failed without naming the insertion delay and the missing section"; exit 1; fi
 
 # Unconstrained endpoints, unmatched constraints, macro legality and supply connections
 flow-checks: global-place

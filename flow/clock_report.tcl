@@ -5,17 +5,32 @@ set insertion_limit 2.7
 set skew_limits {clk_core 0.6 clk_smp 0.8 clk_ring 0.8}
 set gated_share_limit 90.0
 
-source $::env(SCRIPTS_DIR)/load.tcl
-if {$::env(CORNERS) ne "slow"} {
+# Design at the slow corner, unless a test case has loaded and edited it already
+foreach name {CLOCK_DB CLOCK_SDC CLOCK_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "Clock report: $name is not set"
+  }
+}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "slow"} {
   error "Clock report: run with CORNERS=slow, not '$::env(CORNERS)'"
 }
-load_design $::env(CLOCK_DB) $::env(CLOCK_SDC)
+if {[[ord::get_db] getChip] eq "NULL"} {
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  }
+  read_db $::env(CLOCK_DB)
+  read_sdc $::env(CLOCK_SDC)
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
 set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty CLOCK_SPEF]} {
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted ($::env(CLOCK_SPEF))"
 } else {
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   estimate_parasitics -placement
+  set parasitics "estimated from placement"
 }
 
 report_worst_slack -max -digits 3
@@ -90,7 +105,17 @@ dict for {pin sink} $sinks {
 }
 
 # Table by clock and region
-set report [list [format "%-9s %-20s %6s %6s %8s %8s %7s" clock region flops macros "min ns" "max ns" "skew"]]
+set report [list "database $::env(CLOCK_DB)" "constraints $::env(CLOCK_SDC)" "parasitics $parasitics" \
+  "corner slow_1p08V_125C, latest rising arrival with the constraints' derates" ""]
+set columns "%-9s %-12s %6s %6s %9s %9s %9s %9s %7s"
+lappend report [format $columns clock region flops macros "flop min" "flop max" "macro min" "macro max" skew]
+proc span {times} {
+  if {![llength $times]} {
+    return {- -}
+  }
+  set times [lsort -real $times]
+  return [list [format %.3f [lindex $times 0]] [format %.3f [lindex $times end]]]
+}
 dict for {clock limit} $skew_limits {
   set regions {}
   dict for {pin sink} $sinks {
@@ -104,26 +129,24 @@ dict for {clock limit} $skew_limits {
     lappend failures "$clock reaches no sinks"
     continue
   }
-  set all {}
+  set all {flop {} macro {}}
   foreach region [lsort [dict keys $regions]] {
-    set times {}
-    set counts {flop 0 macro 0}
+    set times {flop {} macro {}}
     foreach entry [dict get $regions $region] {
       lassign $entry kind time
-      lappend times $time
-      dict incr counts $kind
+      dict lappend times $kind $time
+      dict lappend all $kind $time
     }
-    set times [lsort -real $times]
-    lappend all {*}$times
-    lappend report [format "%-9s %-20s %6d %6d %8.3f %8.3f %7.3f" $clock $region \
-      [dict get $counts flop] [dict get $counts macro] [lindex $times 0] [lindex $times end] \
-      [expr {[lindex $times end] - [lindex $times 0]}]]
+    set both [lsort -real [concat {*}[dict values $times]]]
+    lappend report [format $columns $clock $region [llength [dict get $times flop]] [llength [dict get $times macro]] \
+      {*}[span [dict get $times flop]] {*}[span [dict get $times macro]] \
+      [format %.3f [expr {[lindex $both end] - [lindex $both 0]}]]]
   }
-  set all [lsort -real $all]
-  set insertion [lindex $all end]
-  set skew [expr {$insertion - [lindex $all 0]}]
-  lappend report [format "%-9s %-20s %6s %6s %8.3f %8.3f %7.3f" \
-    $clock "all sinks" "" "" [lindex $all 0] $insertion $skew]
+  set both [lsort -real [concat {*}[dict values $all]]]
+  set insertion [lindex $both end]
+  set skew [expr {$insertion - [lindex $both 0]}]
+  lappend report [format $columns $clock all [llength [dict get $all flop]] [llength [dict get $all macro]] \
+    {*}[span [dict get $all flop]] {*}[span [dict get $all macro]] [format %.3f $skew]]
   if {$clock eq "clk_core" && $insertion > $insertion_limit} {
     lappend failures [format "%s insertion %.3f ns is over %.1f ns" $clock $insertion $insertion_limit]
   }
@@ -166,6 +189,7 @@ if {![dict size $gates]} {
   lappend failures "no regional gate found on clk_core"
 }
 lappend report "" "Gate enable setup slack"
+set worst {}
 foreach region [lsort [dict keys $gates]] {
   set gate [dict get $gates $region]
   set slack [get_property [get_pins [lindex $gate 1]/GATE] slack_max]
@@ -174,9 +198,15 @@ foreach region [lsort [dict keys $gates]] {
     continue
   }
   lappend report [format "  %-20s %7.3f ns" $region $slack]
+  if {![llength $worst] || $slack < [lindex $worst 1]} {
+    set worst [list $region $slack]
+  }
   if {$slack < 0} {
     lappend failures [format "the enable of %s misses setup by %.3f ns" $region [expr {-$slack}]]
   }
+}
+if {[llength $worst]} {
+  lappend report [format "  %-20s %7.3f ns (%s)" worst [lindex $worst 1] [lindex $worst 0]]
 }
 
 lappend report ""

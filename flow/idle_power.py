@@ -364,6 +364,8 @@ def main():
     environment = dict(os.environ, POWER_DB=str(db), POWER_SPEF=str(Path(options.spef).resolve()) if options.spef else "",
                        POWER_SAIF_DIR=str(out / "saif"), POWER_SCOPE=f"{REPLAY}/dut",
                        POWER_REPORT=str(out / "idle_power.rpt"), POWER_MAX_RATIO=str(options.max_ratio),
+                       POWER_WINDOWS=",".join(f"{name}:{start}:{bounds[start]}:{end}:{bounds[end]}"
+                                              for name, (start, end) in windows.items()),
                        POWER_MIN_ANNOTATED=str(options.min_annotated))
     done = subprocess.run(["openroad", "-no_init", "-threads", str(options.threads), "-exit", str(FLOW / "idle_power.tcl")],
                           cwd=ROOT, env=environment, stdout=open(out / "power.log", "w"), stderr=subprocess.STDOUT)

@@ -70,6 +70,12 @@ say "database $::env(POWER_DB)"
 say "parasitics $parasitics"
 say "corner typ_1p20V_25C"
 say "activity $saif_dir, from the workload replayed on the netlist"
+if {[info exists ::env(POWER_WINDOWS)]} {
+  foreach window [split $::env(POWER_WINDOWS) ","] {
+    lassign [split $window ":"] name start start_ns end end_ns
+    say [format "window %s: %s %d ns to %s %d ns (%.1f us)" $name $start $start_ns $end $end_ns [expr {($end_ns - $start_ns) / 1e3}]]
+  }
+}
 
 # Below the annotation bar (95% of the pins, as the sign-off command's own power check asks),
 # too much of each figure would rest on activity that the tool propagates rather than simulates.
