@@ -53,10 +53,11 @@ clock-report: cts
 	CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_SDC=$(FLOW_RESULTS)/4_cts.sdc CLOCK_REPORT=$(FLOW_REPORTS)/clock_report.txt \
 	  $(CLOCK_REPORT_OPENROAD) 2>&1 | tee $(FLOW_LOGS)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 
-# The same report on the routed layout with its extracted parasitics
+# The same report on the routed layout with the slow corner's parasitics. The flow's own SPEF is
+# the nominal extraction, which read clk_core's insertion 94 ps short on r14's ECO layout.
 .PHONY: clock-report-final
-clock-report-final: eco
-	CLOCK_DB=$(ECO_DB) CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+clock-report-final: eco views-spef
+	CLOCK_DB=$(ECO_DB) CLOCK_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_SPEF=$(VIEWS_DIR)/alness_trk_slow.spef \
 	  CLOCK_REPORT=$(FLOW_REPORTS)/clock_report_final.txt \
 	  $(CLOCK_REPORT_OPENROAD) 2>&1 | tee $(FLOW_LOGS)/clock_report_final.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -72,16 +73,20 @@ clock-report-bad: cts
 	else echo "clock_report failed without naming the macro clock pin"; exit 1; fi
 
 # Per-region report of the final layout: the clock report and the idle power ratio in one, judged
-# against the specification's targets. Both parts run even when one misses a target, and the
-# report then fails with every miss listed.
+# against the specification's targets. Every part runs even when one misses a target, and the
+# report then fails with every miss listed. The clock part reads the slow corner's parasitics,
+# which the region report extracts as the views do, and the power part the flow's nominal ones.
 REGION_WORK ?= $(ROOT)/build/region_report
 REGION_DB ?= $(ECO_DB)
 REGION_SDC ?= $(ECO_RESULTS)/6_final.sdc
 REGION_SPEF ?= $(ECO_RESULTS)/6_final.spef
+REGION_SLOW_SPEF ?= $(REGION_WORK)/parasitics/alness_trk_slow.spef
 .PHONY: region-report region-report-bad
 region-report: $(if $(filter $(ECO_DB),$(REGION_DB)),eco)
 	mkdir -p $(REGION_WORK) && rm -f $(REGION_WORK)/clock_report.txt $(REGION_WORK)/region_report.txt
-	-CLOCK_DB=$(REGION_DB) CLOCK_SDC=$(REGION_SDC) CLOCK_SPEF=$(REGION_SPEF) CLOCK_REPORT=$(REGION_WORK)/clock_report.txt \
+	$(if $(filter $(REGION_WORK)/parasitics/%,$(REGION_SLOW_SPEF)),-rm -rf $(REGION_WORK)/parasitics && \
+	  $(MAKE) --no-print-directory views-spef VIEWS_DB=$(REGION_DB) VIEWS_DIR=$(REGION_WORK)/parasitics)
+	-CLOCK_DB=$(REGION_DB) CLOCK_SDC=$(REGION_SDC) CLOCK_SPEF=$(REGION_SLOW_SPEF) CLOCK_REPORT=$(REGION_WORK)/clock_report.txt \
 	  $(CLOCK_REPORT_OPENROAD) > $(REGION_WORK)/clock_report.log 2>&1
 	-$(MAKE) --no-print-directory idle-power POWER_DB=$(REGION_DB) POWER_SPEF=$(REGION_SPEF) POWER_WORK=$(REGION_WORK)/power \
 	  > $(REGION_WORK)/idle_power.log 2>&1

@@ -109,6 +109,7 @@ set report [list "database $::env(CLOCK_DB)" "constraints $::env(CLOCK_SDC)" "pa
   "corner slow_1p08V_125C, latest rising arrival with the constraints' derates" ""]
 set columns "%-9s %-12s %6s %6s %9s %9s %9s %9s %7s"
 lappend report [format $columns clock region flops macros "flop min" "flop max" "macro min" "macro max" skew]
+set latest_sinks {}
 proc span {times} {
   if {![llength $times]} {
     return {- -}
@@ -118,12 +119,16 @@ proc span {times} {
 }
 dict for {clock limit} $skew_limits {
   set regions {}
+  set latest {}
   dict for {pin sink} $sinks {
     lassign $sink sink_clock region kind
     if {$sink_clock ne $clock || ![dict exists $arrivals $pin]} {
       continue
     }
     dict lappend regions $region [list $kind [dict get $arrivals $pin]]
+    if {![llength $latest] || [dict get $arrivals $pin] > [lindex $latest 1]} {
+      set latest [list $pin [dict get $arrivals $pin]]
+    }
   }
   if {![dict size $regions]} {
     lappend failures "$clock reaches no sinks"
@@ -147,12 +152,18 @@ dict for {clock limit} $skew_limits {
   set skew [expr {$insertion - [lindex $both 0]}]
   lappend report [format $columns $clock all [llength [dict get $all flop]] [llength [dict get $all macro]] \
     {*}[span [dict get $all flop]] {*}[span [dict get $all macro]] [format %.3f $skew]]
+  dict set latest_sinks $clock $latest
   if {$clock eq "clk_core" && $insertion > $insertion_limit} {
     lappend failures [format "%s insertion %.3f ns is over %.1f ns" $clock $insertion $insertion_limit]
   }
   if {$skew > $limit} {
     lappend failures [format "%s skew %.3f ns is over %.1f ns" $clock $skew $limit]
   }
+}
+
+lappend report "" "Latest sink of each clock"
+dict for {clock latest} $latest_sinks {
+  lappend report [format "  %-9s %-60s %7.3f ns" $clock [string map {"\\" ""} [lindex $latest 0]] [lindex $latest 1]]
 }
 
 # Gated share of clk_core flops, and the gate of every clk_core macro clock pin

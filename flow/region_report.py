@@ -21,6 +21,7 @@ CLOCK_ROW = re.compile(r"^(clk_\w+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\
 MACRO_PIN = re.compile(r"^\s+(\S+/[AB]_CLK)\s+(\S+)\s*$")
 GATED = re.compile(r"^clk_core flops behind a gate: (\d+) of (\d+) \((\d+\.\d+)%\)\s*$")
 GATE_SLACK = re.compile(r"^\s+(\S+)\s+(-?\d+\.\d+) ns\s*$")
+LATEST_SINK = re.compile(r"^\s+(clk_\w+)\s+(\S+)\s+(-?\d+\.\d+) ns\s*$")
 WORST_SLACK = re.compile(r"^\s+worst\s+(-?\d+\.\d+) ns \((\S+)\)\s*$")
 WINDOW = re.compile(r"^window (full|idle): (\w+) (\d+) ns to (\w+) (\d+) ns")
 POWER = re.compile(r"^(full|idle)\s+annotated (\d+) of (\d+) pins \((\d+\.\d+)%\), standard cells (\d+\.\d+) mW, macros (\d+\.\d+) mW\s*$")
@@ -33,7 +34,8 @@ def number(text):
 
 def read_clock_report(path, failures):
     """Rows, macro clock pins, gated share and gate slacks of the clock report."""
-    found = {"rows": [], "macro_pins": [], "gated": None, "slacks": {}, "worst": None, "header": [], "ended": False}
+    found = {"rows": [], "macro_pins": [], "gated": None, "slacks": {}, "worst": None, "latest": {}, "header": [],
+             "ended": False}
     if not path.is_file():
         failures.append(f"no clock report {path}")
         return found
@@ -45,6 +47,8 @@ def read_clock_report(path, failures):
             found["ended"] = True
         elif line.startswith("clock ") and "region" in line:
             section = "table"
+        elif line == "Latest sink of each clock":
+            section = "latest"
         elif line == "clk_core macro clock pins":
             section = "macro pins"
         elif line == "Gate enable setup slack":
@@ -58,6 +62,9 @@ def read_clock_report(path, failures):
             found["rows"].append({"clock": clock, "region": region, "flops": int(flops), "macros": int(macros),
                                   "flop": (number(times[0]), number(times[1])),
                                   "macro": (number(times[2]), number(times[3])), "skew": float(times[4])})
+        elif section == "latest" and LATEST_SINK.match(line):
+            name, pin, arrival = LATEST_SINK.match(line).groups()
+            found["latest"][name] = (pin, float(arrival))
         elif section == "macro pins" and MACRO_PIN.match(line):
             found["macro_pins"].append(MACRO_PIN.match(line).groups())
         elif section == "gates" and WORST_SLACK.match(line):
@@ -125,7 +132,7 @@ def main():
         times = [f"{value:.3f}" if value is not None else "-" for value in (*row["flop"], *row["macro"])]
         lines.append(f"  {row['clock']:9} {row['region']:12} {row['flops']:6d} {row['macros']:6d} "
                      + " ".join(f"{time:>9}" for time in times) + f" {row['skew']:7.3f}")
-        if row["clock"] == "clk_core":
+        if row["clock"] == "clk_core" and row["region"] != "all":
             for kind in ("flop", "macro"):
                 latest = row[kind][1]
                 if latest is not None and latest > INSERTION_MAX_NS:
@@ -143,6 +150,12 @@ def main():
         targets.append((f"{name} skew", f"{limit} ns", f"{totals[name]['skew']:.3f} ns"))
         if totals[name]["skew"] > limit:
             failures.append(f"{name} skew {totals[name]['skew']:.3f} ns is over {limit} ns")
+    for name in SKEW_MAX_NS:
+        if name not in clock["latest"]:
+            missing(f"latest sink of {name}")
+            continue
+        pin, arrival = clock["latest"][name]
+        lines.append(f"  latest sink of {name}: {pin} at {arrival:.3f} ns")
     lines.append("")
 
     # Gating
