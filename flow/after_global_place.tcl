@@ -45,6 +45,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(4.0 * $dbu)}]
 set inserted 0
+set kept {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -92,10 +93,16 @@ foreach macro [$block getInsts] {
     }
     foreach other [[$iterm getNet] getITerms] {
       if {[$other getInst] ne $macro} {
-        [$other getInst] setDoNotTouch 1
+        lappend kept [$other getInst]
       }
     }
     incr inserted
   }
 }
 puts "After global placement: $inserted buffers beside the SRAM pins"
+
+# A cell kept from repair also refuses global_connect, so supplies come first.
+global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}

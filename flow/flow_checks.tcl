@@ -88,6 +88,7 @@ foreach inst [$block getInsts] {
 # alone, in this session only.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
