@@ -353,10 +353,10 @@ views-check-bad:
 # Sign-off from a clean checkout: the flow to GDS, the sign-off command, the project's own checks
 # and the views. Every step runs even when one before it failed, and the run then fails at the end
 # with a list of what failed. Each step is a make of its own, so that make -n only prints them.
-SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final clock-report-final idle-power
+SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final region-report
 signoff:
 	@failed=""; \
-	for target in eco signoff-run $(SIGNOFF_CHECKS) views; do \
+	for target in eco signoff-run $(SIGNOFF_CHECKS) views views-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
