@@ -350,15 +350,24 @@ views-check-bad:
 	  grep "^FAIL" $(VIEWS_BAD_DIR)/check.log; echo "the views check rejected the missing arc, as expected"; \
 	else echo "the views check failed without naming the missing arc"; exit 1; fi
 
-# Sign-off from a clean checkout: the flow to GDS, the sign-off command, the project's own checks
-# and the views. Every step runs even when one before it failed, and the run then fails at the end
-# with a list of what failed. Each step is a make of its own, so that make -n only prints them.
+# Sign-off from a clean checkout: the flow to the ECO's GDS, then the sign-off command (with
+# --record, which writes runs/signoff.csv) beside the project's own checks and the views, which
+# read the same database. Every step runs even when one before it failed, and the run then fails
+# at the end with a list of what failed. Each step is a make of its own, so that make -n only
+# prints them; the sign-off command's output goes to build/signoff_run.log.
 SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final region-report
+SIGNOFF_CORES ?= 8
+SIGNOFF_LOG = $(ROOT)/build/signoff_run.log
 signoff:
 	@failed=""; \
-	for target in eco signoff-run $(SIGNOFF_CHECKS) views views-check; do \
+	$(MAKE) --no-print-directory eco || failed=" eco"; \
+	echo "sign-off command started beside the checks; its output goes to $(SIGNOFF_LOG)"; \
+	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
+	for target in $(SIGNOFF_CHECKS) views views-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff-run"; \
+	tail -40 $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
@@ -370,4 +379,4 @@ power-sources:
 	openroad -python -exit $(ROOT)/flow/power_sources.py --odb $(POWER_SOURCES_DB) --out $(ROOT)/signoff/alness_trk.power.toml
 
 signoff-run:
-	signoff run signoff/alness_trk.toml
+	signoff run signoff/alness_trk.toml -j $(SIGNOFF_CORES) --record

@@ -139,9 +139,10 @@ with their bad inputs. From a clean clone with an empty HOME, `.ci/run` took 17 
 seconds at f04697e, on a machine that was running a detailed route, a netlist simulation and
 the views beside it (11 minutes 18 seconds at b0e539d).
 
-`make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`) and runs
-the sign-off command, the project's own checks and the views (`make views`), and fails at the
-end with a list of what failed. The stages and checks can also be made one by one: `make
+`make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`), then runs
+the sign-off command with `--record` (writing `runs/signoff.csv`; its output goes to
+`build/signoff_run.log`) beside the project's own checks and the views (`make views`, `make
+views-check`), and fails at the end with a list of what failed. The stages and checks can also be made one by one: `make
 place`, `make cts`, `make clock-report`, `make final`, `make eco`, `make clock-report-final`,
 `make scan-shift-final`, `make idle-power`, `make views`, `make picture-routed` and `make
 power-sources`. Outputs go to `build/`.
