@@ -153,3 +153,12 @@ what each decided, in `narrative.rst`.
      - 0 router violations after two antenna rounds; sign-off routing pass
      - 72,955 synthesized cells; 6,977,152 um of global routes; insertion 2.361 to 2.634 ns routed
      - `r14_east_state_sram.rst`
+   * - r15
+     - the frozen RTL with the arctangent's carry-select sums and SRAM pin buffers to GDS (flow of 741a3bb), then the ECO; lost with its machine before the ECO's extraction
+     - -0.084 after the tree (estimate); -0.359 before the ECO (slow, sign-off scaling), +0.024 estimated after its repair
+     - -5.383 before the ECO
+     - +0.098 after the tree; -0.025 (fast) before the ECO
+     - 0
+     - 0 router violations after two antenna rounds; the ECO's route ended with 0
+     - 72,790 synthesized cells; 1,253 SRAM pin buffers; 7,011,936 um of global routes
+     - `r15_pin_buffers.rst`
