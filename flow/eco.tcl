@@ -81,6 +81,62 @@ proc connections {} {
   return $nets
 }
 
+# Buffers that this round added, in series: each one's input is driven by another of them
+# repair_timing can string dozens of buffers on a side path, which placement's estimate reads as
+# nearly free. In r16's first ECO it put 47 sg13g2_buf_1 (rebuffer46871 to rebuffer46917) in one
+# series chain into u_loop.u_atan2.x_q[1], which the routed layout timed at -1.700 ns against the
+# estimate's +0.024 ns. Chains of three or more are removed after the setup repair.
+proc buffer_chains {places_before} {
+  set block [ord::get_db_block]
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $places_before [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      dict set new [$inst getName] $inst
+    }
+  }
+  set before {}
+  set followed {}
+  dict for {name inst} $new {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$input getNet] getITerms] {
+      set driver [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal] && [dict exists $new $driver]} {
+        dict set before $name $driver
+        dict set followed $driver 1
+      }
+    }
+  }
+  set chains {}
+  dict for {name inst} $new {
+    if {[dict exists $followed $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $before [lindex $chain 0]]} {
+      set chain [linsert $chain 0 [dict get $before [lindex $chain 0]]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+# Rounds
+# Each round repairs on extracted parasitics, legalizes the touched cells, reroutes the nets that
+# changed and extracts again. A second round runs when the first one's extracted timing misses at
+# either corner, since nets around resized and new cells are timed from placement during a repair:
+# in r16's first ECO, paths estimated at +0.024 ns came out at -0.152 ns once routed, and two
+# fanout buffers of sg13g2_buf_1 drove 0.226 pF at 1.42 ns of slew.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set setup_margin 0.1
+set eco_spef $::env(ECO_SOURCE_SPEF)
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+puts "ECO round $eco_round"
+
 # Timing before
 # The source is annotated from the flow's own extraction. Extracting here would reorder the wires,
 # which the detailed router then misreads. Filler cells leave before the estimate, because removing
@@ -88,16 +144,18 @@ proc connections {} {
 # The estimate only serves the nets that the repair changes.
 remove_fillers
 estimate_parasitics -placement
-annotate_corners $::env(ECO_SOURCE_SPEF) $::env(OBJECTS_DIR)/eco_before
+annotate_corners $eco_spef $::env(OBJECTS_DIR)/eco_before
 
 # Constraints with the tree built
 # Port budgets count from the registers' mean clock arrival, which the constraints measure as they
 # are read, so the parasitics come first. They are read again afterwards, because the output load
 # that the constraints set is timed wrongly until then.
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-annotate_corners $::env(ECO_SOURCE_SPEF) $::env(OBJECTS_DIR)/eco_before
+if {$eco_round == 1} {
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  annotate_corners $eco_spef $::env(OBJECTS_DIR)/eco_before
+}
 report_corners before
 set places_before [placements]
 set connections_before [connections]
@@ -116,7 +174,24 @@ proc design_is_routed {args} {
 # Slew, capacitance and fanout first, on the extracted loads, since long routed nets exceed the
 # limits that their placement estimate met (r12: 560 slew and 192 capacitance misses).
 repair_design -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
+set chains [buffer_chains $places_before]
+set chained {}
+foreach chain $chains {
+  puts "ECO buffer chain of [llength $chain]: [lindex $chain 0] to [lindex $chain end]"
+  lappend chained {*}$chain
+}
+if {[llength $chained] > 0} {
+  foreach name $chained {
+    if {[$block findInst $name] eq "NULL"} {
+      error "buffer $name of a chain is not in the design"
+    }
+  }
+  # remove_buffers with no argument would take out every buffer, the clock tree's too
+  remove_buffers {*}$chained
+  puts "ECO removed [llength $chained] chained buffers; setup repaired again without buffering"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -match_cell_footprint -verbose
+}
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
@@ -139,8 +214,22 @@ dict for {name place} [placements] {
     lappend held $inst
   }
 }
+set places_repaired [placements]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 detailed_placement
+set moved_cells 0
+set moved_most 0.0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name place} [placements] {
+  if {[dict exists $places_repaired $name] && [dict get $places_repaired $name] ne $place} {
+    lassign [lindex [dict get $places_repaired $name] 1] x0 y0
+    lassign [lindex $place 1] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    incr moved_cells
+    set moved_most [expr {max($moved_most, $distance)}]
+  }
+}
+puts [format "ECO legalization moved %d cells, at most %.1f um" $moved_cells $moved_most]
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -226,9 +315,25 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing after
-define_process_corner -ext_model_index 0 X
+if {$eco_round == 1} {
+  define_process_corner -ext_model_index 0 X
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/eco_after.spef
 annotate_corners $::env(OBJECTS_DIR)/eco_after.spef $::env(OBJECTS_DIR)/eco_after
 report_corners after
+set missed 0
+foreach corner $::env(CORNERS) {
+  if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+    set missed 1
+  }
+}
+if {!$missed} {
+  break
+}
+if {$eco_round < $eco_rounds} {
+  file copy -force $::env(OBJECTS_DIR)/eco_after.spef $::env(OBJECTS_DIR)/eco_round$eco_round.spef
+  set eco_spef $::env(OBJECTS_DIR)/eco_round$eco_round.spef
+}
+}
 puts [format "ECO took %d s" [expr {[clock seconds] - $block_start}]]
