@@ -73,6 +73,13 @@ def main():
             if order == 0 and args.objects and args.objects.is_dir():
                 for item in args.objects.rglob("*"):
                     os.utime(item, (now - 1, now - 1))
+            # The clock period that synthesis reads is taken from the SDC into a file of its own,
+            # which the stage's prefix does not match; left older than a new checkout's SDC, it
+            # made ORFS synthesize again in a fresh clone beside a kept build.
+            if order == 0:
+                for extra in ("clock_period.txt", "mem.json"):
+                    if (args.results / extra).exists():
+                        os.utime(args.results / extra, (now - 0.5, now - 0.5))
             for result in results + stage_logs(args.logs, prefix):
                 os.utime(result, (now + order, now + order))
         else:
