@@ -146,7 +146,7 @@ CI_FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts FLOW_ARGS="$(CI_FLOW_ARGS)"
 
-ci-parts: model-tests vectors-check signoff-quick ci-flow early fourstate scan-shift scan-shift-bad fourstate-bad
+ci-parts: model-tests vectors-check signoff-quick ci-flow early fourstate scan-shift scan-shift-bad fourstate-bad spef-opens-bad
 
 timing-report: global-place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/timing_report.tcl PLACED_DB=$(PLACED) RUN_LOG_NAME_STEM=timing_report
@@ -257,12 +257,24 @@ ECO_DB = $(ECO_RESULTS)/6_final.odb
 eco: final
 	$(MAKE) --no-print-directory $(ECO_DB)
 
-$(ECO_DB): $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl
+$(ECO_DB): $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/spef_opens.py
 	cd $(ROOT) && $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/constraints/alness_trk_flow.sdc
 	cd $(ROOT) && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	@$(PYTHON) $(ROOT)/flow/spef_opens.py $(ECO_RESULTS)/6_final.spef | tail -20; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then mv $(ECO_DB) $(ECO_RESULTS)/6_final_open.odb; \
+	  echo "the ECO's layout has open nets: 6_final.odb kept as 6_final_open.odb"; exit 1; fi
+
+# The open-net check must reject a net whose resistors leave a load apart from its driver
+.PHONY: spef-opens-bad
+spef-opens-bad:
+	@if $(PYTHON) $(ROOT)/flow/spef_opens.py $(ROOT)/tests/cases/spef_opens/branch_open.spef > $(ROOT)/build/spef_opens_bad.log; then \
+	  echo "the open-net check accepted an open net"; exit 1; \
+	elif grep -q "^OPEN branch_out pieces 2$$" $(ROOT)/build/spef_opens_bad.log && ! grep -q whole_net $(ROOT)/build/spef_opens_bad.log; then \
+	  echo "the open-net check rejected the open net, as expected"; \
+	else cat $(ROOT)/build/spef_opens_bad.log; echo "the open-net check failed without naming the open net alone"; exit 1; fi
 
 # Idle power ratio from the testbench's workload, replayed on the final netlist. A placed database
 # can be given with POWER_ESTIMATE=1, and its wires are then estimated from placement.

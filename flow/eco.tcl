@@ -131,6 +131,8 @@ proc buffer_chains {places_before} {
 # either corner, since nets around resized and new cells are timed from placement during a repair:
 # in r16's first ECO, paths estimated at +0.024 ns came out at -0.152 ns once routed, and two
 # fanout buffers of sg13g2_buf_1 drove 0.226 pF at 1.42 ns of slew.
+set eco_dir [file dirname [file normalize [info script]]]
+define_process_corner -ext_model_index 0 X
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set setup_margin 0.1
 set eco_spef $::env(ECO_SOURCE_SPEF)
@@ -296,6 +298,49 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $route_drc -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1
 }
+# Opens
+# The router reports no violation for a net that it has left in pieces: in r16's first ECO,
+# clock_branch_1_out (a clock branch of four loads, not among the rerouted nets) lost the piece
+# at its branch point and extracted in four pieces. Each round's routing is extracted and read by
+# flow/spef_opens.py; open nets lose their wires and are routed again, twice at most.
+for {set pass 0} {1} {incr pass} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set check_spef $::env(OBJECTS_DIR)/eco_open_check.spef
+  write_spef $check_spef
+  catch {exec python3 $eco_dir/spef_opens.py $check_spef} output
+  file delete $check_spef
+  set open_nets {}
+  set summary ""
+  foreach line [split $output "\n"] {
+    if {[regexp {^OPEN (\S+) pieces (\d+)$} $line -> name pieces]} {
+      lappend open_nets $name
+    } elseif {[regexp {^SPEF OPENS \d+ of \d+ nets$} $line]} {
+      set summary $line
+    }
+  }
+  if {$summary eq ""} {
+    error "the open-net check gave no result:\n$output"
+  }
+  puts "ECO $summary[expr {[llength $open_nets] ? ": [join $open_nets {, }]" : ""}]"
+  if {[llength $open_nets] == 0} {
+    break
+  }
+  if {$pass >= 2} {
+    error "nets still open after two reroutes: [join $open_nets {, }]"
+  }
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "open net $name is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  detailed_route -output_drc $route_drc -output_maze $::env(OBJECTS_DIR)/eco_maze.log -verbose 1
+}
+
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 puts "ECO antenna repair rounds $round, nets still violating $antennas"
 if {![design_is_routed -verbose]} {
@@ -315,9 +360,6 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Timing after
-if {$eco_round == 1} {
-  define_process_corner -ext_model_index 0 X
-}
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/eco_after.spef
 annotate_corners $::env(OBJECTS_DIR)/eco_after.spef $::env(OBJECTS_DIR)/eco_after

@@ -95,7 +95,7 @@ def main():
 
     # The ECO variant follows the last stage and its own script
     if args.eco_results:
-        current = digest(args.root, previous, ["flow/eco.tcl"])
+        current = digest(args.root, previous, ["flow/eco.tcl", "flow/spef_opens.py"])
         stamp = args.stamps / "eco.sha1"
         results = sorted(args.eco_results.glob("*")) if args.eco_results.is_dir() else []
         if valid and stamp.exists() and stamp.read_text().strip() == current:
