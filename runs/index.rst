@@ -162,3 +162,12 @@ what each decided, in `narrative.rst`.
      - 0 router violations after two antenna rounds; the ECO's route ended with 0
      - 72,790 synthesized cells; 1,253 SRAM pin buffers; 7,011,936 um of global routes
      - `r15_pin_buffers.rst`
+   * - r16
+     - r15's flow inputs again to the ECO's GDS (flow of 3241489), then the sign-off command's full run with --record (SIGNOFF FAIL, 22 checks pass, rtl and drc among them)
+     - -1.700 at sign-off (ECO buffer chain)
+     - -2.127 at sign-off (9 endpoints)
+     - +0.004 (fast) at sign-off
+     - 0
+     - 0 router violations in the flow; the ECO left clock_branch_1_out open (routing, LVS and parasitics fail); sign-off DRC clean
+     - 72,782 synthesized cells; 60.25 mW on the workload; IR drop 0.043%; insertion up to 3.020 ns
+     - `r16_signoff.rst`

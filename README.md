@@ -8,7 +8,7 @@ loops and sends 128-bit measurement records on a 64-bit stream. Registers are re
 the chip's 20 MHz register ring. The block has eight SRAM macros, three asynchronous clocks
 (`clk_core`, `clk_smp`, `clk_ring`) and two modes (`func`, `shift`).
 
-![Routed layout with signal and clock wires, run r14](runs/r14_routed.png)
+![Routed layout of r16 after its ECO, signal and clock wires](runs/r16_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the chip-level notes in
@@ -17,36 +17,43 @@ and `runs/index.rst` holds the run table.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit df2bbe6. The current layout is
-r14 (`runs/r14_east_state_sram.rst`), the frozen RTL to GDS with the channel-state SRAM at
-the east edge, followed by its timing ECO. The sign-off command's one full run to its verdict
-was made on r12 (`runs/r12_signoff_full.rst`). The design is flat, so flat timing across a
-hierarchy does not apply. Figures below name the run and commit that made them.
+The design is not signed off. The RTL is frozen at commit df2bbe6, with one later change
+for a sign-off slack report (862ce30, the arctangent's carry-select sums). The current
+layout is r16 (`runs/r16_signoff.rst`): the frozen RTL to GDS with the flow of 3241489,
+then its timing ECO. The sign-off command's full run on r16's ECO layout (`signoff run
+--record`, DRC and LVS included, both modes and three corners) gave SIGNOFF FAIL: 22 checks
+pass, among them the check against the RTL, DRC and hold; six fail, on one open clock net,
+one ECO buffer chain, one ECO fanout buffer and one clock leaf. The ECO's flow has been
+changed for all three ECO causes since (29a9561, 9e203d2); no layout has been run through
+the changed ECO to the end. The design is flat, so flat timing across a hierarchy does not
+apply. Figures below name the run and commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Pass, first sample to the next pass's first sample | at most 2,086 cycles | 2,056 | bench `workload`, 21cb2e6 |
-| Swap, last sample to the next pass's first sample | at most 40 cycles | 11 | bench `workload`, 21cb2e6 |
-| Wait between blocks (reported only) | none | 5,370 cycles | bench `workload`, 21cb2e6 |
+| Pass, first sample to the next pass's first sample | at most 2,086 cycles | 2,056 | sign-off command, r16 (b0cc042) |
+| Swap, last sample to the next pass's first sample | at most 40 cycles | 11 | sign-off command, r16 (b0cc042) |
+| Wait between blocks (reported only) | none | 5,370 cycles | sign-off command, r16 (b0cc042) |
 | LANES nearest 31,000 cells | 3 to 5 | 3 (69,369 logic cells; 80,595 at 4) | r01 |
-| Synthesized cells, without the mapper's buffers | at most 1.5 x 62,000 | 72,955 (r14); 72,999 counted by the sign-off command on r12 | r14, df2bbe6 |
-| Starting utilization | 52% | 52.1% (die 2625.60 x 1750.14 um) | floorplan check, r14 |
-| Outline | 1.5:1, long side east-west | 1.50:1 | floorplan check, r14 |
-| South-west keep-out | 12% of the outline | 12.00% | floorplan check, r14 |
+| Synthesized cells, without the mapper's buffers | at most 1.5 x 62,000 | 72,782 counted by the sign-off command; 72,790 in the flow's log | r16, 3241489 |
+| Die area (locked goal) | at most 4,595,200 um2 | 4,595,170 um2 (2625.60 x 1750.14 um, given) | sign-off command, r16 |
+| Starting utilization | 52% | 52.0% | floorplan, r16 |
+| Outline | 1.5:1, long side east-west | 1.50:1 | floorplan check, r16 |
+| South-west keep-out | 12% of the outline | 12.00% | floorplan check, r16 |
 | Placed `clk_core` WNS, slow corner | -0.42 ns or better | -0.375 ns (TNS -2.87 ns, 8 endpoints) | r11, 47c7725 |
-| Scan chains | at most 300 flops, one domain each | 43 chains, 11,400 flops, at most 276; shifted on the routed netlist | `make scan-shift` on r14's `6_final.odb` |
-| Coverage | 90% of lines and branches | 98.13% lines, 96.67% branches | sign-off command, 21cb2e6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 14 of 20 | sign-off command, 21cb2e6 |
-| `clk_core` insertion delay | at most 2.7 ns | 2.361 to 2.634 ns, extracted parasitics | clock report on r14's routed layout |
-| `clk_core` skew | at most 0.6 ns | 0.272 ns; `clk_smp` 0.088 ns, `clk_ring` 0.139 ns (at most 0.8 ns) | clock report on r14's routed layout |
-| `clk_core` flops behind a regional gate | at least 90% | 97.0%, and every macro clock pin | clock report on r14's routed layout |
-| Gate enable setup | met | 5.188 ns or more | clock report on r14's routed layout |
-| Idle standard-cell power | at most 15% of full load | 8.47% (5.79 of 68.37 mW, 36 channels at full load), extracted parasitics, typical corner | `make idle-power` on r14's routed netlist (before the ECO) |
-| Global route overflow | none | 0 | r14 |
-| Detailed route violations | none | 0 after two antenna rounds | r14 |
-| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS (0.51 and 0.53 mV) at the workload's 59.1 mW | sign-off command on r14 |
-| Setup and hold at sign-off | no negative slack | setup -0.108 ns (slow, 2 endpoints), hold -0.018 ns (fast, 3 endpoints) | sign-off command (slack only) on r14's ECO |
-| DRC and LVS | clean | DRC clean on r12 (density not checked); LVS pass on r12 and r14 | sign-off command, r12 and r14 |
+| Scan chains | at most 300 flops, one domain each | 43 chains, 11,332 flops, at most 274; all shifted on the ECO's netlist | `make scan-shift-final`, r16 |
+| Coverage | 90% of lines and branches | 98.217% lines, 96.752% branches | sign-off command, r16 (b0cc042) |
+| Mutants caught | 85% of 30, 70% of 20 control | 27 of 30 (90%), 15 of 20 (75%) | sign-off command, r16 (b0cc042) |
+| Check against the RTL | every register and output matched | passes, 7 of 7 items; 94 of 36,971 compare points rest on 20,000 random cycles | sign-off command, r16 |
+| `clk_core` insertion delay | at most 2.7 ns | **3.020 ns** at `u_scheduler.block_offset[2]`; 2.463 to 2.759 ns elsewhere (slow corner, capacitance x1.12, the constraints' 5% late derate) | `make region-report`, r16 ECO |
+| `clk_core` skew | at most 0.6 ns | 0.557 ns; `clk_smp` 0.097 ns, `clk_ring` 0.034 ns (at most 0.8 ns) | `make region-report`, r16 ECO |
+| `clk_core` flops behind a regional gate | at least 90% | 97.0% (10,348 of 10,672), and every macro clock pin | `make region-report`, r16 ECO |
+| Gate enable setup | met | 5.321 ns or more | `make region-report`, r16 ECO |
+| Idle standard-cell power | at most 15% of full load | 8.47% (5.79 of 68.37 mW, 36 channels at full load) on r14 before its ECO; r16 not measured to the end | `make idle-power` on r14 |
+| Global route overflow | none | 0 | r16 |
+| Detailed route violations | none | 0 after two antenna rounds (flow); the ECO's route left one clock net open | r16 |
+| Static IR drop | at most 3% per rail | 0.043% on VDD, 0.042% on VSS (0.511 and 0.502 mV) at the workload's 60.25 mW | sign-off command, r16 |
+| Setup and hold at sign-off | no negative slack | **setup -1.700 ns** (slow, func, 9 endpoints); hold +0.004 ns (fast) | sign-off command, r16 |
+| DRC and LVS | clean | DRC clean (the kit's extra rules not run, density not checked); **LVS: one open net** | sign-off command, r16 |
 
 ### RTL freeze
 
@@ -57,67 +64,62 @@ added the check that the engine rests with no channel active.
 ### Closed
 
 - The whole RTL at full size with `LANES` = 3, one module per file; the bench passes on it
-  (16 items: eleven runs, about 37 s together). The Python reference model and its vectors
-  (`make vectors`), with 127 model tests. Coverage and mutants pass in the sign-off command,
-  and CI runs both.
+  (16 items: eleven runs, about 33 s of simulation together). The Python reference model and
+  its vectors (`make vectors`), with 127 model tests. Coverage and mutants pass in the
+  sign-off command, and CI runs both. The rest check looks inside the idle window at all 30
+  channel slots.
+- The check against the RTL passes on r16's ECO netlist (7 of 7 items), built from the
+  synthesis that keeps state encodings and memory read registers (b0e539d).
 - The four-state reset simulation (`make fourstate`) and the scan shift simulation (`make
-  scan-shift`, `make scan-shift-final`), each seen to fail on its bad input. On r14's routed
-  netlist all 43 chains give their patterns back.
+  scan-shift`, `make scan-shift-final`), each seen to fail on its bad input. On r16's ECO
+  netlist all 43 chains give their patterns back, and the four-state run passes.
 - Constraints for both modes; the floorplan check and flow checks, each seen to reject a bad
-  input; `signoff run --early` passes lock, sdc, constrained and exceptions. Clock-domain
-  crossings listed for the sign-off command (b3965cf); crossings passes on r14.
-- Placed `clk_core` WNS of -0.375 ns at the slow corner (r11), within the -0.42 ns target.
-- The clock trunk, regional gates and leaf trees, and the per-region clock report, seen to
-  fail on a macro clock pin moved onto the trunk. On r14's routed layout every clock target
-  is met: insertion 2.361 to 2.634 ns, skew 0.272 ns. Clock buffers drive at most 8 loads
-  (the sign-off command's fanout check passes on r14).
-- The floorplan keeps every upright SRAM on the east or west edge, where no route has to
-  cross it, and each macro tie cell stands beside its pin before global routing (r14).
-  Global routing without overflow, detailed routing with no violation, antenna repair to no
-  violation, fill and GDS (r12, r14). The kit's SRAM LEFs give an antenna gate area for every
-  input, so the antenna repair and check cover the nets into them.
-- The sign-off command's full run to its verdict (r12).
-- Hand-off views from `make views` on r14's routed database: GDS, LEF, netlist, SPEF,
-  Liberty at slow, typical and fast (one session each), SDC for func and shift. They are
-  views of the flow's layout before the ECO, and none is committed.
-- The netlist flaw that kept the regional gates open with no channel active (df2bbe6), and a
-  bench check that fails on the flawed netlist (21cb2e6). Idle power on the routed netlist
-  with extracted parasitics: 8.47% of full load (r14), the workload's outputs equal on the
-  RTL and the netlist over 409 changes.
+  input; `signoff run --early` passes lock, sdc, constrained and exceptions. Crossings passes
+  on r16 (10 of 10).
+- SRAM pin limits: a buffer beside every SRAM signal pin (e0ee7c4). On r16 no SRAM pin is over
+  its slew or capacitance limit; the nav-bit SRAM's `A_DIN[37]` went from 0.924 ns (r14) to
+  0.09 ns of slew and its `A_DOUT[47]` from 92.46 fF to 6.1 fF of load.
+- Hold at every corner on r16's ECO layout (fast +0.004 ns); the ECO routes only the nets that
+  changed (5088cdf: 473 nets in r16, no DRT-0206).
+- The floorplan takes the given outline (2625.60 x 1750.14 um, the locked die-area goal), keeps
+  every upright SRAM on the east or west edge and each macro tie cell beside its pin. Global
+  routing without overflow, detailed routing with no violation after two antenna rounds, fill
+  and GDS (r16). DRC passes at sign-off on r16 without the kit's extra rules
+  (`[decks] extra_rules = false`, with its reason in `signoff/alness_trk.toml`).
+- The sign-off command's full run with `--record` on r16's ECO layout, `runs/signoff.csv`.
+- Clock gating: 97.0% of `clk_core` flops and every macro clock pin behind a regional gate,
+  skew within target on all three clocks, gate enables met by 5.321 ns (r16).
 
 ### Open
 
-- **Timing ECO.** On r14's routed database `make eco` repairs the limits, setup and hold
-  (before it: setup -0.446 ns, hold -0.090 ns, with the flow's own extraction), but its
-  incremental detailed route of 3,182 nets stopped with DRT-0206: six nets, one of them a
-  new hold buffer's input, lost their connection in the router's post-processing.
-  `ECO_REROUTE_ALL=1` routes every net again instead. On r14 it routed with no violation
-  and no antenna violation after three rounds. Only the sign-off command's parasitics, slack
-  and electrical checks have read that layout.
-- **Setup and hold at sign-off** (r14 after the ECO, slack check only): setup -0.108 ns at
-  the slow corner over 2 endpoints in the loop engine's arctangent; hold -0.018 ns at the
-  fast corner over 3 endpoints into the channel-state SRAM's data inputs.
-- **SRAM pin limits** (r14 after the ECO): 9 slew misses, worst 0.924 ns at the nav-bit
-  SRAM's `A_DIN[37]` against its 0.595 ns limit, and 17 capacitance misses, worst 92.46 fF
-  on its `A_DOUT[47]` against 64 fF; the nets run down the 60 um channel beside it.
-- **Check against the RTL.** The final netlist of r14 is not matched to the RTL for 2,517
-  registers, because synthesis recoded the state machines and moved the lanes' PRN register
-  bits into the C/A selector ROM. b0e539d keeps both; on a floorplan database of that
-  synthesis the check passes its items, with 102 of 36,971 compare points resting on the
-  random runs (81 of them, behind eight listed wipe-unit bits, never changed there). The
-  next layout must be built from that synthesis.
-- **Idle power** is measured on r14's routed netlist before the ECO (8.47%); the ECO's
-  netlist has not been measured. The full-load window carries 36 channels (three lanes),
-  not 48.
-- **Sign-off record.** `runs/signoff.csv` is written with `--record` only from a full run on a
-  layout of the frozen RTL, which has not been made.
+- **Setup at sign-off** (r16): -1.700 ns at the slow corner, 9 endpoints. The ECO's
+  `repair_timing` strung 47 buffers in series into `u_loop.u_atan2.x_q[1]`; other paths
+  (`x_q[25]` -0.152 ns, the scheduler's block counters) were timed from placement during the
+  repair and came out slower once routed. The ECO now removes such chains and runs a second
+  round on the first round's extraction (29a9561); not yet run to a layout.
+- **One open clock net** (r16): the ECO's detailed route left `clock_branch_1_out` in four
+  pieces with a Metal5 stub, while reporting no violation; parasitics, routing and LVS fail
+  on it. The ECO now finds open nets in its extraction and routes them again, and `make eco`
+  fails on one (9e203d2, `flow/spef_opens.py`, seen to fail on `tests/cases/spef_opens`).
+- **Capacitance** (r16): the ECO's fanout buffer `fanout46849` (`sg13g2_buf_1`) drives
+  327.2 fF against 300 fF. The second ECO round repairs on extracted loads.
+- **Clock slew and insertion** (r16): 152.73 ps against 150 ps at the typical corner on the
+  leaf net `clknet_5_2__leaf_g_sched.gclk_regs` (0.19 pF), and `clk_core` insertion up to
+  3.020 ns on that same region (`g_sched`), 2.759 ns elsewhere, against 2.7 ns, as the
+  region report measures it (slow corner, capacitance x1.12, the constraints' 5% late
+  derate). The tree needs a shorter path to `g_sched`'s leaves and less latency overall.
+- **Idle power** of r16's ECO netlist: the replay in the region report had not ended when this was written; the last figure is r14's (8.47%, before its ECO). The full-load window carries 36 channels (three lanes), not 48.
+- **Hand-off views** of r16's ECO layout were not built before this was written (`make views` runs after the region report in `make signoff`); the last views are r14's, before its ECO. The Liberty views are written one corner a session.
 - **Power grid.** The core has no Metal5 straps (pdngen could not join them between the
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
-- **Bench.** The restart race of bit sync (review row S6) is timed from a probe of internal
-  signals, so a latency change can move it off the race without the run failing, and the
-  check passes whether or not the stale write is dropped. The rest check (21cb2e6) probes
-  one channel after the idle window, not inside it. The bench takes about 37 s of its 40 s
-  budget on a loaded machine.
+- **Bench.** The restart race of bit sync (review row S6) is not covered: no port can show a
+  stale write, and a copy of the RTL without the generation check still passed all 16 items.
+  Eight mutants survive (3, 15 and 19; control 95, 97, 100, 104 and 105), each argued in
+  the commits 6055408 and e6e3164 as showing at no port.
+- **Lock comparison in the full run.** The r16 run was made in a clone outside the
+  workspace, where the sign-off command does not reach the locked copy, so its lock check was
+  N/A; `signoff run --only lock` passes on the checkout.
+- **Release 1.0** is not made.
 
 ## Building and testing
 
