@@ -136,10 +136,9 @@ It runs, side by side, the model tests and the vector check, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its checks (an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply fails it), the floorplan and scan target check and its bad input,
-`signoff run --early` on the placed database, and the four-state and scan shift simulations
-with their bad inputs. From a clean clone with an empty HOME, `.ci/run` took 17 minutes 42
-seconds at f04697e, on a machine that was running a detailed route, a netlist simulation and
-the views beside it (11 minutes 18 seconds at b0e539d).
+`signoff run --early` on the placed database, the four-state and scan shift simulations
+with their bad inputs, and the open-net check's bad input. From a clean clone with an empty HOME, `.ci/run` took 13 minutes 47 seconds at 714cf44 on a
+machine that was running a detailed route beside it.
 
 `make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`), then runs
 the sign-off command with `--record` (writing `runs/signoff.csv`; its output goes to
