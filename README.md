@@ -137,13 +137,14 @@ lock,design,bench,coverage,mutants`, the flow through global placement with its 
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, the four-state and scan shift simulations
-with their bad inputs, and the open-net check's bad input. From a clean clone with an empty HOME, `.ci/run` took 13 minutes 47 seconds at 714cf44 on a
-machine that was running a detailed route beside it.
+with their bad inputs, and the open-net check's bad input. From a clean clone with an empty
+HOME, `.ci/run` took 13 minutes 47 seconds at 714cf44 on a machine that was running a
+detailed route beside it.
 
 `make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`), then runs
 the sign-off command with `--record` (writing `runs/signoff.csv`; its output goes to
 `build/signoff_run.log`) beside the project's own checks and the views (`make views`, `make
-views-check`), and fails at the end with a list of what failed. The stages and checks can also be made one by one: `make
-place`, `make cts`, `make clock-report`, `make final`, `make eco`, `make clock-report-final`,
+views-check`), and fails at the end with a list of what failed. The stages and checks can
+also be made one by one: `make place`, `make cts`, `make clock-report`, `make final`, `make eco`, `make clock-report-final`,
 `make scan-shift-final`, `make idle-power`, `make views`, `make picture-routed` and `make
 power-sources`. Outputs go to `build/`.
