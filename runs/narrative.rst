@@ -171,9 +171,25 @@ keep-out, the pins and the chains. From a clean clone with an empty HOME, ``.ci/
 17 minutes 42 seconds at f04697e, on a machine that was running a detailed route, a netlist
 simulation and the views beside it (11 minutes 18 seconds at b0e539d).
 
+r15 and r16
+-----------
+
+r15 took the frozen RTL with the arctangent's carry-select sums, the synthesis of b0e539d and
+a buffer beside every SRAM signal pin to GDS and through the ECO, whose incremental route no
+longer lost connections. Its machine was replaced before the ECO had ended, and its results
+went with it (``r15_pin_buffers.rst``). r16 ran the same inputs again on the new machine and
+reached the sign-off command's first full run with ``--record`` on a layout of the frozen
+RTL (``r16_signoff.rst``): 22 checks pass, the check against the RTL and DRC among them, and
+no SRAM pin is over a limit. What fails comes from the ECO's repair and route (47 buffers in
+series, an open clock branch, a fanout buffer too weak for its routed load) and from one
+clock leaf of ``g_sched``; the region report shows ``clk_core``'s insertion over 2.7 ns.
+The ECO was changed for its three causes after the run.
+
 What comes next
 ---------------
 
-The next layout is built from the synthesis of b0e539d and taken through the ECO, and the
-sign-off command then runs in full on it, with ``--record``. The misses that stand until then
-are listed in the README and in ``signoff/pending``.
+The next layout runs the ECO of 9e203d2 (chains removed, open nets rerouted, a second round
+on the first round's extraction), and a clock tree that brings ``clk_core``'s insertion under
+2.7 ns as the region report measures it, with ``g_sched``'s leaves split. The sign-off
+command then runs in full on it again. The misses that stand until then are listed in the
+README and in ``signoff/pending``.
