@@ -188,6 +188,12 @@ Project checks on the same database
   ``clknet_5_2__leaf_g_sched.gclk_regs`` also fails the sign-off command's clock slew. The
   figures of ``g_regs``, ``g_nav`` and ``g_lane[1]`` are read through the open clock branch
   and are not trusted. Without the open branch and the ``g_sched`` leaf, the worst is
-  ``g_wipe`` at 2.759 ns, still over 2.7 ns.
+  ``g_wipe`` at 2.759 ns, still over 2.7 ns. The tree step's own log (placement parasitics,
+  no derate) shows the cause: ``flow/after_clock_tree.tcl`` pads every region towards the
+  latest region's middle arrival, which was 2.717 ns in r16 against 2.548 ns in r14, and
+  ``g_sched``'s arrivals already ran from 2.590 to 2.952 ns there. With the derate and the
+  slow capacitance scaling, a padding target of 2.717 ns lands near 2.76 ns; the target has
+  to come down to about 2.55 ns, and ``g_sched``'s late leaf has to be split, for the 2.7 ns
+  limit.
 * The region report's idle power part (``make idle-power`` on the ECO's netlist) and ``make
   views``/``make views-check`` had not ended when this record was written.
