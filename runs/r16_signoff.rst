@@ -195,5 +195,30 @@ Project checks on the same database
   slow capacitance scaling, a padding target of 2.717 ns lands near 2.76 ns; the target has
   to come down to about 2.55 ns, and ``g_sched``'s late leaf has to be split, for the 2.7 ns
   limit.
-* The region report's idle power part (``make idle-power`` on the ECO's netlist) and ``make
-  views``/``make views-check`` had not ended when this record was written.
+* ``make region-report``, idle power part (``make idle-power`` on the ECO's netlist and the
+  flow's extraction of it, typical corner; replay 3,379 s, the workload's 703 output changes
+  equal on the RTL and the netlist), and the report's target table::
+
+      full window, load_start_ns 500581 ns to load_end_ns 4750524 ns (17.0 blocks): every channel active (36 channels in 3 lanes)
+        annotated 322078 of 322078 pins (100.0%), standard cells 69.4861 mW, macros 0.0768 mW
+      idle window, idle_start_ns 5250517 ns to idle_end_ns 5500514 ns (1.0 blocks): run set and no channel active, samples still captured
+        annotated 322078 of 322078 pins (100.0%), standard cells 7.6919 mW, macros 0.0266 mW
+      idle ratio of the standard cells: 11.07% (at most 15%)
+      Full load is the workload's 36 channels at LANES = 3. The specification's 48-channel figure assumes LANES = 4.
+
+      target                                            limit   measured
+      clk_core insertion delay, latest sink            2.7 ns   3.020 ns
+      clk_core skew                                    0.6 ns   0.557 ns
+      clk_smp skew                                     0.8 ns   0.097 ns
+      clk_ring skew                                    0.8 ns   0.034 ns
+      clk_core flops behind a gate                        90%      97.0%
+      clk_core macro clock pins behind a gate             all     8 of 8
+      worst gate enable setup slack                      0 ns   5.321 ns
+      standard-cell idle power, share of full load        15%     11.07%
+      REGION REPORT FAIL: 9 failures
+
+  The nine failures are the insertion delay: the latest sink and the regions ``g_bsync``,
+  ``g_lane[0]``, ``g_loop``, ``g_reader``, ``g_sched``, ``g_wipe`` (a flop and the macro)
+  and the ungated flops, from 2.718 to 3.020 ns. The idle ratio rose from 8.47% (r14 before
+  its ECO) to 11.07%; what moved it was not read.
+* ``make views`` and ``make views-check`` were still running when this record was written.

@@ -48,7 +48,7 @@ apply. Figures below name the run and commit that made them.
 | `clk_core` skew | at most 0.6 ns | 0.557 ns; `clk_smp` 0.097 ns, `clk_ring` 0.034 ns (at most 0.8 ns) | `make region-report`, r16 ECO |
 | `clk_core` flops behind a regional gate | at least 90% | 97.0% (10,348 of 10,672), and every macro clock pin | `make region-report`, r16 ECO |
 | Gate enable setup | met | 5.321 ns or more | `make region-report`, r16 ECO |
-| Idle standard-cell power | at most 15% of full load | 8.47% (5.79 of 68.37 mW, 36 channels at full load) on r14 before its ECO; r16 not measured to the end | `make idle-power` on r14 |
+| Idle standard-cell power | at most 15% of full load | 11.07% (7.69 of 69.49 mW, 36 channels at full load), extracted parasitics, typical corner | `make region-report` on r16's ECO netlist |
 | Global route overflow | none | 0 | r16 |
 | Detailed route violations | none | 0 after two antenna rounds (flow); the ECO's route left one clock net open | r16 |
 | Static IR drop | at most 3% per rail | 0.043% on VDD, 0.042% on VSS (0.511 and 0.502 mV) at the workload's 60.25 mW | sign-off command, r16 |
@@ -108,7 +108,8 @@ added the check that the engine rests with no channel active.
   3.020 ns on that same region (`g_sched`), 2.759 ns elsewhere, against 2.7 ns, as the
   region report measures it (slow corner, capacitance x1.12, the constraints' 5% late
   derate). The tree needs a shorter path to `g_sched`'s leaves and less latency overall.
-- **Idle power** of r16's ECO netlist: the replay in the region report had not ended when this was written; the last figure is r14's (8.47%, before its ECO). The full-load window carries 36 channels (three lanes), not 48.
+- **Idle power at 48 channels.** 11.07% on r16's ECO netlist; the full-load window carries the
+  workload's 36 channels (three lanes), not the requirement's 48.
 - **Hand-off views** of r16's ECO layout were not built before this was written (`make views` runs after the region report in `make signoff`); the last views are r14's, before its ECO. The Liberty views are written one corner a session.
 - **Power grid.** The core has no Metal5 straps (pdngen could not join them between the
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
