@@ -87,6 +87,9 @@ added the check that the engine rests with no channel active.
   and GDS (r16). DRC passes at sign-off on r16 without the kit's extra rules
   (`[decks] extra_rules = false`, with its reason in `signoff/alness_trk.toml`).
 - The sign-off command's full run with `--record` on r16's ECO layout, `runs/signoff.csv`.
+- The per-region report (`make region-report`) on r16's ECO database: insertion and skew by
+  region, the gated share, the gate enables and the idle power ratio (11.07%, both windows
+  with what runs in them), excerpt in `runs/r16_signoff.rst`.
 - Clock gating: 97.0% of `clk_core` flops and every macro clock pin behind a regional gate,
   skew within target on all three clocks, gate enables met by 5.321 ns (r16).
 
