@@ -221,4 +221,35 @@ Project checks on the same database
   ``g_lane[0]``, ``g_loop``, ``g_reader``, ``g_sched``, ``g_wipe`` (a flop and the macro)
   and the ungated flops, from 2.718 to 3.020 ns. The idle ratio rose from 8.47% (r14 before
   its ECO) to 11.07%; what moved it was not read.
-* ``make views`` and ``make views-check`` were still running when this record was written.
+* ``make views`` on the ECO's database (views in ``build/views``, none committed), then
+  ``make views-check``, which passed all 14 steps (Liberty per mode and corner, corners per
+  mode, SDC per mode). Sizes: GDS 127,622,150 bytes; LEF 43,515; netlist 12,722,224;
+  Liberty 199,635 to 199,725 each (func: 140 ports with their arcs; shift: 86); SPEF
+  107,307,264 (slow), 107,329,641 (typ), 107,366,959 (fast); SDC 101,426 (func) and 101,508
+  (shift). The first arcs of the func views, slow / typ / fast in ns::
+
+      meas_ready         clk_core    1  setup               0.780 / 0.348 / 0.105
+      meas_ready         clk_core    1  hold                1.499 / 1.001 / 0.728
+      meas_data[*]       clk_core   64  clock-to-output max 4.207 / 2.619 / 1.709
+      ring_in_data[*]    clk_ring   32  setup               6.603 / 3.949 / 2.467
+      ring_in_data[*]    clk_ring   32  hold                0.083 / 0.067 / 0.063
+      ring_out_data[*]   clk_ring   32  clock-to-output max 1.280 / 0.806 / 0.538
+      scan_core_out[*]   clk_core   39  clock-to-output max 4.524 / 2.829 / 1.867   (shift)
+
+  ``make signoff`` ended with ``make signoff failed: region-report signoff-run``.
+
+The ECO of 29a9561 on the same routed database
+-----------------------------------------------
+
+Beside the sign-off run, the ECO of 29a9561 (chains removed, margin 0.1 ns, two rounds) ran
+on r16's routed database in a second clone with ``make eco THREADS=4``. Its first round
+removed two chains that ``repair_timing`` had built again (41 and 49 buffers), and extracted::
+
+    ECO after  slow setup WNS  -0.027 TNS    -0.043  hold WNS   0.143 TNS     0.000 ns  MISSED
+    ECO after  fast setup WNS   2.488 TNS     0.000  hold WNS   0.005 TNS     0.000 ns  met
+
+against -1.700 ns for the ECO of 5088cdf. ``flow/spef_opens.py`` on that round's extraction
+again names ``clock_branch_1_out`` in four pieces, so the same branch is cut by the same
+route; 9e203d2's reroute of open nets was not in that clone's ECO. Its second round had
+removed two chains again (40 and 49) and was routing when this record was written; it is
+not part of this record's results.

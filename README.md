@@ -99,7 +99,9 @@ added the check that the engine rests with no channel active.
   `repair_timing` strung 47 buffers in series into `u_loop.u_atan2.x_q[1]`; other paths
   (`x_q[25]` -0.152 ns, the scheduler's block counters) were timed from placement during the
   repair and came out slower once routed. The ECO now removes such chains and runs a second
-  round on the first round's extraction (29a9561); not yet run to a layout.
+  round on the first round's extraction (29a9561). Its first round on r16's routed database
+  came out at -0.027 ns (TNS -0.043 ns), hold met at both corners; its second round had not
+  ended at this landing.
 - **One open clock net** (r16): the ECO's detailed route left `clock_branch_1_out` in four
   pieces with a Metal5 stub, while reporting no violation; parasitics, routing and LVS fail
   on it. The ECO now finds open nets in its extraction and routes them again, and `make eco`
@@ -113,7 +115,9 @@ added the check that the engine rests with no channel active.
   derate). The tree needs a shorter path to `g_sched`'s leaves and less latency overall.
 - **Idle power at 48 channels.** 11.07% on r16's ECO netlist; the full-load window carries the
   workload's 36 channels (three lanes), not the requirement's 48.
-- **Hand-off views** of r16's ECO layout were not built before this was written (`make views` runs after the region report in `make signoff`); the last views are r14's, before its ECO. The Liberty views are written one corner a session.
+- **Hand-off views** are built from r16's ECO layout, which is not signed off (`make views`,
+  `make views-check` pass: Liberty per mode and corner, one session each, SPEF per corner,
+  SDC per mode). `doc/integration.rst` still quotes r14's figures.
 - **Power grid.** The core has no Metal5 straps (pdngen could not join them between the
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
 - **Bench.** The restart race of bit sync (review row S6) is not covered: no port can show a
