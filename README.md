@@ -122,8 +122,9 @@ added the check that the engine rests with no channel active.
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
 - **Bench.** The restart race of bit sync (review row S6) is not covered: no port can show a
   stale write, and a copy of the RTL without the generation check still passed all 16 items.
-  Eight mutants survive (3, 15 and 19; control 95, 97, 100, 104 and 105), each argued in
-  the commits 6055408 and e6e3164 as showing at no port.
+  Eight mutants survive in r16's run (3, 15 and 19; control 95, 97, 100, 104 and 105; the
+  command numbers them anew in each run), the same eight that the commits e6e3164 and
+  6055408 argue, one by one, as showing at no port.
 - **Lock comparison in the full run.** The r16 run was made in a clone outside the
   workspace, where the sign-off command does not reach the locked copy, so its lock check was
   N/A; `signoff run --only lock` passes on the checkout.
