@@ -531,9 +531,10 @@ writes LEF, Liberty and SDC of a placed database on wires estimated from placeme
 per-region clock report and the idle power ratio come from ``make clock-report-final`` and
 ``make idle-power``, both on the ECO's database.
 
-So far the views have been built once, from r14's routed database before the ECO, with
-``make views THREADS=1`` and ``VIEWS_DB`` and ``VIEWS_GDS`` set to it (12 min 17 s). All
-figures from views in this document come from that build. The views of the ECO's database,
-which are the ones handed over, have not been built yet. Neither have the clock report and
-the idle power ratio of that database, so the figures above from r14 before the ECO stand
-until that run is made.
+The views were first built from r14's routed database before its ECO, with ``make views
+THREADS=1`` and ``VIEWS_DB`` and ``VIEWS_GDS`` set to it (12 min 17 s); the figures from views
+in the sections above come from that build. They were built again by ``make signoff`` from
+r16's ECO database, and ``make views-check`` passed on them; that layout is not signed off
+(its sign-off run failed on setup and on one open clock net, see the run record of r16), and
+the sections above have not yet been brought to r16's figures. r16's first arcs, its region
+report and its idle power ratio (11.07%) are in that run record.
