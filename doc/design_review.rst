@@ -183,7 +183,14 @@ rather than to this table.
        repository whose bit sync writes without the generation check, ``signoff run
        signoff/alness_trk.toml --only bench`` passed all 16 items, while a print added to
        that copy showed wipe's two stale writes of channel 23 (generation 1, table 2) taken
-       at 2,456,590 ns.
+       at 2,456,590 ns. A check bound from the bench into bit sync, which held every
+       histogram write to the table's generation for the dump's channel, failed wipe on that
+       copy ("bit sync wrote word 5 of channel 23 with generation 1, the scheduler's table
+       holds 2", 2,456,590.3 ns) and passed all 16 items on the RTL, in a scratch clone. It
+       is not in the bench, because the sign-off command's design check fails a bench that
+       reaches inside the design (bench/inside). The remaining place for it is an assertion
+       in ``trk_bit_sync``, which changes a frozen RTL file and so the layout's inputs, and
+       that has not been done.
    * - D1
      - The generation table restarts at 0 after a core reset, while the back-end memories
        keep arbitrary contents (at power-up too). After the first start (generation 1),

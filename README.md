@@ -124,6 +124,9 @@ added the check that the engine rests with no channel active.
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
 - **Bench.** The restart race of bit sync (review row S6) is not covered: no port can show a
   stale write, and a copy of the RTL without the generation check still passed all 16 items.
+  A check bound from the bench into bit sync caught that copy's stale write and passed on the
+  RTL, but the sign-off command fails a bench that reaches inside the design, so it is not
+  committed. An assertion in `trk_bit_sync` would serve, and changes a frozen RTL file.
   Eight mutants survive in r17's run (3, 15 and 19; control 95, 97, 100, 104 and 106; the
   command numbers them anew in each run), the same eight by file and line that the commits
   e6e3164 and 6055408 argue, one by one, as showing at no port.
