@@ -224,6 +224,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO repair_design buffers sized up to sg13g2_buf_4: $upsized"
+
+# Output port drivers
+# The flow's port buffers stand beside the logic, up to 1.3 mm from their pins, and repair_design
+# leaves their routed loads as they are: in r18 output11513 (scan_core_out[6]) drove 302.7 fF
+# against its 300 fF limit at sign-off, and three more port buffers drove over 285 fF. Each port
+# driver of sg13g2_buf_1 or sg13g2_buf_2 whose slow-corner load exceeds two thirds of its Liberty
+# limit (0.3 and 0.6 pF) becomes sg13g2_buf_4.
+set port_limits {sg13g2_buf_1 0.3e-12 sg13g2_buf_2 0.6e-12}
+set slow_scene [sta::find_scene slow]
+set port_drivers 0
+set ports_upsized 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr port_drivers
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $port_limits $master]} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "port driver [$inst getName] of [$bterm getName] is not in the timing graph"
+    }
+    set load [[$pin net] capacitance $slow_scene max]
+    if {$load > 2.0 / 3.0 * [dict get $port_limits $master]} {
+      puts [format "ECO port driver %s (%s) of %s drives %.1f fF" [$inst getName] $master [$bterm getName] [expr {$load * 1e15}]]
+      $inst swapMaster $buffer_4
+      incr ports_upsized
+    }
+  }
+}
+if {$port_drivers == 0} {
+  error "no output port driver found"
+}
+puts "ECO port drivers sized up to sg13g2_buf_4: $ports_upsized of $port_drivers"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
 set chains [buffer_chains $places_before]
 set chained {}
