@@ -180,3 +180,12 @@ what each decided, in `narrative.rst`.
      - 0 router violations in the flow and the ECO; sign-off's router check 18,929 minimum-area and 7 spacing, DRC 3 M2.b
      - clk_core insertion 2.174 to 2.570 ns, skew 0.396 ns; 60.21 mW on the workload; IR drop 0.043%
      - `r17_clock_tree.rst`
+   * - r18
+     - r17's flow results, the ECO of 1c445c6 in one round (extraction on a copy, fanout buffers at sg13g2_buf_4), then the sign-off command's full run with --record (SIGNOFF FAIL, 27 checks pass, only capacitance fails)
+     - +0.041 at sign-off (-0.666 before the ECO)
+     - 0.000 at sign-off
+     - +0.053 (fast) at sign-off
+     - 0
+     - 0 router violations in the ECO and at sign-off; DRC 0
+     - port buffer output11513 at 302.7 fF (limit 300); 60.21 mW on the workload; IR drop 0.043%; clk_core insertion 2.175 to 2.574 ns
+     - `r18_eco_one_round.rst`

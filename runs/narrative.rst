@@ -199,10 +199,20 @@ and the dump arbiter's paths from the lanes lost that skew. Two ECO rounds broug
 among them. Setup, one port buffer's capacitance, and the router check and DRC on the ECO's
 routes fail. The ECO was changed for all three after the run.
 
+r18
+---
+
+r18 ran the ECO of 1c445c6 on r17's flow results (``r18_eco_one_round.rst``). One round met
+setup and hold at both corners, and the sign-off command's full run gave 27 passing checks,
+slack, routing, DRC and LVS among them. The router check's minimum-area violations of r17
+came from extracting in the ECO's own session, which drops the router's patches from every
+wire, and the ECO now extracts on a copy. One port buffer's capacitance still fails, at
+302.7 fF against 300 fF, because ``repair_design`` leaves the routed loads of output port
+nets as they are. The ECO now sizes such port buffers up itself.
+
 What comes next
 ---------------
 
-The next run keeps r17's flow results and runs the ECO of b7f0fde (fanout buffers sized up,
-5% from the slew and capacitance limits, a third round, every extraction in a session of its
-own), then the sign-off command in full again. The misses that stand until then are listed in
-the README and in ``signoff/pending``.
+r19 keeps r17's flow results and runs the ECO of 2e28d48, which adds the port buffer sizing
+to r18's, then the sign-off command in full again. The misses that stand until then are
+listed in the README and in ``signoff/pending``.

@@ -8,7 +8,7 @@ loops and sends 128-bit measurement records on a 64-bit stream. Registers are re
 the chip's 20 MHz register ring. The block has eight SRAM macros, three asynchronous clocks
 (`clk_core`, `clk_smp`, `clk_ring`) and two modes (`func`, `shift`).
 
-![Routed layout of r17 after its ECO, signal and clock wires](runs/r17_routed.png)
+![Routed layout of r18 after its ECO, signal and clock wires](runs/r18_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the chip-level notes in
@@ -19,15 +19,14 @@ and `runs/index.rst` holds the run table.
 
 The design is not signed off. The RTL is frozen at commit df2bbe6, with one later change
 for a sign-off slack report (862ce30, the arctangent's carry-select sums). The current
-layout is r17 (`runs/r17_clock_tree.rst`): r16's placement with a new clock tree stage
-(5c35204), routed, then the ECO of e9e5dca in two rounds. The sign-off command's full run on
-r17's ECO layout (`signoff run --record`, DRC and LVS included, both modes and three corners)
-gave SIGNOFF FAIL with 24 checks passing. LVS, hold, clock slew, parasitics and the check
-against the RTL pass. Four checks fail: setup by 0.039 ns on three endpoints, one port buffer
-2.8 fF over its capacitance limit, and the routing and DRC checks on the ECO's routes. The
-ECO has been changed for each of these since (659fa74, adb3a15, b7f0fde), and the changed
-ECO has not been run. The design is flat, so flat timing across a hierarchy does not apply. Figures below
-name the run and commit that made them.
+layout is r18 (`runs/r18_eco_one_round.rst`): r17's placement, clock tree and routes
+(`runs/r17_clock_tree.rst`), then the ECO of 1c445c6 in one round. The sign-off command's
+full run on r18's ECO layout (`signoff run --record`, DRC and LVS included, both modes and
+three corners) gave SIGNOFF FAIL with 27 checks passing: setup (+0.041 ns), hold, routing,
+DRC, LVS and the check against the RTL pass. One check fails: one output port buffer is
+2.7 fF over its capacitance limit. The ECO sizes such port buffers up since 2e28d48, which has
+not yet been signed off. The design is flat, so flat timing across a hierarchy does not
+apply. Figures below name the run and commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -51,11 +50,11 @@ name the run and commit that made them.
 | Gate enable setup | met | 5.386 ns or more (`g_sched`) | `make region-report`, r17 ECO |
 | Idle standard-cell power | at most 15% of full load | 11.07% (7.69 of 69.49 mW, 36 channels at full load), extracted parasitics, typical corner; r17's replay had not ended at this commit | `make region-report` on r16's ECO netlist |
 | Global route overflow | none | 0 | r17 |
-| Detailed route violations | none | 0 in the flow after three antenna rounds and in each ECO route; **the sign-off command's router check reads 18,929 minimum-area and 7 spacing violations** | r17 |
-| Static IR drop | at most 3% per rail | 0.043% (0.516 mV) at the workload's 60.21 mW | sign-off command, r17 |
-| Setup and hold at sign-off | no negative slack | **setup -0.039 ns** (slow, func, 3 endpoints); hold +0.053 ns (fast) | sign-off command, r17 |
-| Slew, capacitance and fanout | within limits | **one port buffer at 302.8 fF** against 300 fF (slow); clock slew within 150 ps at typical | sign-off command, r17 |
-| DRC and LVS | clean | **DRC: 3 M2.b** (the kit's extra rules not run, density not checked); LVS clean | sign-off command, r17 |
+| Detailed route violations | none | 0 in the flow after three antenna rounds, in the ECO's route and in the sign-off command's router check | r18 (r17's flow, ECO of 1c445c6) |
+| Static IR drop | at most 3% per rail | 0.043% (0.516 mV) at the workload's 60.21 mW | sign-off command, r18 |
+| Setup and hold at sign-off | no negative slack | setup +0.041 ns (slow, func); hold +0.053 ns (fast) | sign-off command, r18 |
+| Slew, capacitance and fanout | within limits | **one port buffer at 302.7 fF** against 300 fF (slow); clock slew within 150 ps at typical | sign-off command, r18 |
+| DRC and LVS | clean | DRC clean (the kit's extra rules not run, density not checked); LVS clean | sign-off command, r18 |
 
 ### RTL freeze
 
@@ -91,7 +90,13 @@ added the check that the engine rests with no channel active.
 - The floorplan takes the given outline (2625.60 x 1750.14 um, the locked die-area goal), keeps
   every upright SRAM on the east or west edge and each macro tie cell beside its pin. Global
   routing without overflow, detailed routing with no violation in the flow, fill and GDS (r17).
-- The sign-off command's full run with `--record` on r17's ECO layout, `runs/signoff.csv`.
+- Setup and hold at sign-off on r18's ECO layout: +0.041 ns (slow) and +0.053 ns (fast). The
+  ECO's fanout buffers start as `sg13g2_buf_4` (659fa74), and one round met both corners.
+- Routing and DRC on the ECO's routes (r18): r17's 18,929 minimum-area violations came from
+  extracting in the ECO's own session, which drops the router's patches from every wire
+  (172,863 on r17's flow database). The ECO extracts on a copy since b7f0fde, and r18's
+  router check and DRC are clean.
+- The sign-off command's full run with `--record` on r18's ECO layout, `runs/signoff.csv`.
 - The per-region report (`make region-report`) on r17's ECO database: insertion and skew by
   region, the gated share and the gate enables (excerpt in `runs/r17_clock_tree.rst`).
 - Clock gating: 97.0% of `clk_core` flops and every macro clock pin behind a regional gate,
@@ -99,21 +104,12 @@ added the check that the engine rests with no channel active.
 
 ### Open
 
-- **Setup at sign-off** (r17): -0.039 ns at the slow corner, 3 endpoints in lane 1's dump
-  (`u_dump.entry_1[291]`, `[283]`, `[284]`). The path runs through two `sg13g2_buf_1` that
-  the ECO's `repair_design` added for fanout, one in each round, which drove 0.242 and
-  0.178 pF once routed. The ECO's two rounds went from -0.666 ns to -0.277 and -0.039 ns.
-  Since the run, each such buffer starts as `sg13g2_buf_4` and a third round runs when the
-  second misses (659fa74); not yet run. This is the third layout whose ECO missed setup
-  (r14, r16, r17).
-- **Routing and DRC on the ECO's routes** (r17): sign-off's router check reads 15,168
-  Metal2, 2,743 Metal3 and 1,018 Metal4 minimum-area violations and 7 Metal2 spacing ones,
-  and DRC 3 M2.b, where r16's layout showed only its open net. The suspected cause, not yet
-  shown: r17's ECO routed twice after extracting in its own session. The ECO now extracts on
-  a copy in a separate session (b7f0fde); not yet run.
-- **Capacitance** (r17): the port buffer `output11513` (`scan_core_out[6]`, `sg13g2_buf_1`)
-  drives 302.8 fF against 300 fF at the slow corner. The ECO's `repair_design` now keeps 5%
-  from the limits (adb3a15); not yet run.
+- **Capacitance** (r18): the output port buffer `output11513` (`scan_core_out[6]`,
+  `sg13g2_buf_1`) drives 302.7 fF against 300 fF at the slow corner. It stands beside its
+  driving flop, 1.3 mm from its pin, and `repair_design` leaves the routed loads of port nets
+  as they are. The ECO sizes every `sg13g2_buf_1` or `sg13g2_buf_2` port driver above two
+  thirds of its limit to `sg13g2_buf_4` since 2e28d48 (25 of 143 on r18's database); its run
+  is r19.
 - **Idle power on r17.** The idle ratio comes from r16's ECO netlist (11.07%); the replay on r17's had not ended at this commit.
 - **Idle power at 48 channels.** The full-load window carries the workload's 36 channels
   (three lanes), not the requirement's 48.
