@@ -121,6 +121,12 @@ as r19.
      - 24
      - 27
 
-Not run to the end on r18: the region report's idle power replay and the views, which
-``make signoff`` starts after the checks above, were stopped when r19's ECO was ready, so that
-they run on r19's database.
+The region report's idle power replay on r18's ECO netlist (74 min) gave 10.97% at the
+typical corner with every pin annotated::
+
+    full  annotated 321471 of 321471 pins (100.0%), standard cells 69.4524 mW, macros 0.0768 mW
+    idle  annotated 321471 of 321471 pins (100.0%), standard cells 7.6205 mW, macros 0.0266 mW
+    idle ratio 10.97% (at most 15%)
+
+Not run to the end on r18: the views, which ``make signoff`` builds last, were stopped when
+r19's ECO was ready, so that they are built from r19's database.

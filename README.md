@@ -48,7 +48,7 @@ apply. Figures below name the run and commit that made them.
 | `clk_core` skew | at most 0.6 ns | 0.396 ns; `clk_smp` 0.104 ns, `clk_ring` 0.034 ns (at most 0.8 ns) | `make region-report`, r17 ECO |
 | `clk_core` flops behind a regional gate | at least 90% | 97.0% (10,348 of 10,672), and every macro clock pin | `make region-report`, r17 ECO |
 | Gate enable setup | met | 5.386 ns or more (`g_sched`) | `make region-report`, r17 ECO |
-| Idle standard-cell power | at most 15% of full load | 11.07% (7.69 of 69.49 mW, 36 channels at full load), extracted parasitics, typical corner; r17's replay had not ended at this commit | `make region-report` on r16's ECO netlist |
+| Idle standard-cell power | at most 15% of full load | 10.97% (7.62 of 69.45 mW, 36 channels at full load), extracted parasitics, typical corner, every pin annotated | `make region-report` on r18's ECO netlist |
 | Global route overflow | none | 0 | r17 |
 | Detailed route violations | none | 0 in the flow after three antenna rounds, in the ECO's route and in the sign-off command's router check | r18 (r17's flow, ECO of 1c445c6) |
 | Static IR drop | at most 3% per rail | 0.043% (0.516 mV) at the workload's 60.21 mW | sign-off command, r18 |
@@ -110,7 +110,6 @@ added the check that the engine rests with no channel active.
   as they are. The ECO sizes every `sg13g2_buf_1` or `sg13g2_buf_2` port driver above two
   thirds of its limit to `sg13g2_buf_4` since 2e28d48 (25 of 143 on r18's database); its run
   is r19.
-- **Idle power on r17.** The idle ratio comes from r16's ECO netlist (11.07%); the replay on r17's had not ended at this commit.
 - **Idle power at 48 channels.** The full-load window carries the workload's 36 channels
   (three lanes), not the requirement's 48.
 - **Hand-off views** are built from r17's ECO layout, which is not signed off, and `make
