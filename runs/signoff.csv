@@ -6,7 +6,7 @@ alness_trk,bench_load_end_ns,4.75052e+06
 alness_trk,bench_load_start_ns,500581
 alness_trk,bench_pass_cycles,2056
 alness_trk,bench_swap_cycles,11
-alness_trk,cell_area_um2,1.56544e+06
+alness_trk,cell_area_um2,1.56562e+06
 alness_trk,core_area_um2,4.55524e+06
 alness_trk,die_area_um2,4.59517e+06
 alness_trk,excepted_endpoints,4150
@@ -14,8 +14,8 @@ alness_trk,exceptions,14
 alness_trk,hold_slack_ns,0.052559
 alness_trk,max_delays_ns,8
 alness_trk,period_ns,8.333
-alness_trk,power_mw,60.2054
-alness_trk,setup_slack_ns,0.040857
+alness_trk,power_mw,60.2089
+alness_trk,setup_slack_ns,0.036919
 alness_trk,synth_cells,72782
 alness_trk,timed_endpoints,50375
-alness_trk,wire_length_um,5.22602e+06
+alness_trk,wire_length_um,5.22649e+06
