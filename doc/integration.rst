@@ -9,11 +9,11 @@ side. The outline is 2,625.60 by 1,750.14 um (1.5:1, long side east-west), fixed
 freeze, with ``LANES`` = 3. The ports and their behaviour are in *Alness-TRK interface*, and
 the floorplan is derived in *Alness-TRK specification*, section "Floorplan".
 
-Positions below are those of run r17, read from the DEF of its timing ECO. Pins, macros,
-keep-out and power grid are all fixed by the end of placement and the ECO does not move
-them. Coordinates are in microns from the block's south-west corner. The figures of r17 in
-this document were printed by ``make integration-figures`` from r17's build. r17 is not
-signed off (see the README).
+Positions below are those of run r19, the signed-off layout of release 1.0, read from the
+DEF of its timing ECO. Pins, macros, keep-out and power grid are all fixed by the end of
+placement and the ECO does not move them. Coordinates are in microns from the block's
+south-west corner. The figures of r19 in this document were printed by ``make
+integration-figures`` from r19's build.
 
 Pins
 ====
@@ -24,7 +24,7 @@ places the pins inside it after the first placement. The accumulator and nav-bit
 upright on the east edge and the measurement stream takes the stretch between them, so the
 core's scan pins share the north edge with the ring.
 
-.. list-table:: Pins by edge in r17
+.. list-table:: Pins by edge in r19
    :header-rows: 1
    :widths: 8 36 9 24 23
 
@@ -133,10 +133,10 @@ that the flow repairs with it free. Samples are valid from 24 ns after the risin
 Note that every budget counts from the mean arrival of its clock at the block's registers,
 not from the clock pin (``at_mean_arrival`` in ``constraints/ports.sdc``). That is the block's
 internal view. At the chip the block is timed from its pins through its Liberty view, whose
-arcs include the block's own insertion delay. For r17 the views give these figures, worst
+arcs include the block's own insertion delay. For r19 the views give these figures, worst
 over each group of pins, outputs at 25 fF. They are views of the ECO's routed database.
 
-.. list-table:: Liberty arcs at the pins, r17
+.. list-table:: Liberty arcs at the pins, r19
    :header-rows: 1
    :widths: 34 17 17 16 16
 
@@ -153,26 +153,26 @@ over each group of pins, outputs at 25 fF. They are views of the ECO's routed da
    * - ``ring_in_*``
      -
      -
-     - 6.605
+     - 6.601
      - 0.077 (slow)
    * - ``ring_out_*``
-     - 1.356
+     - 1.355
      - 0.520
      -
      -
    * - ``meas_ready``
      -
      -
-     - 0.956
-     - 1.365 (slow)
+     - 0.914
+     - 1.423 (slow)
    * - ``meas_valid``, ``meas_last``, ``meas_data``
-     - 3.565
-     - 1.255
+     - 3.568
+     - 1.230
      -
      -
    * - ``scan_smp_in``, ``scan_smp_out``
-     - 1.224
-     - 0.491
+     - 1.221
+     - 0.490
      - 0.261
      - 0.002 (fast)
    * - ``scan_ring_in``, ``scan_ring_out``
@@ -181,12 +181,12 @@ over each group of pins, outputs at 25 fF. They are views of the ECO's routed da
      - 0.492
      - 0.085 (slow)
    * - ``scan_core_in``, ``scan_core_out``
-     - 4.200
-     - 1.257
-     - 0.101
-     - 1.818 (slow)
+     - 4.196
+     - 1.223
+     - 0.099
+     - 1.820 (slow)
 
-The inputs on ``clk_core`` carry a large hold requirement at the pin (1.818 ns for
+The inputs on ``clk_core`` carry a large hold requirement at the pin (1.820 ns for
 ``scan_core_in`` at the slow corner) because the block's insertion delay lies between the
 pin and the capturing flop. The chip's own clock tree to its drivers of these pins must be
 balanced against it.
@@ -231,9 +231,9 @@ The three clocks are asynchronous to each other, and the block synchronizes its 
 itself. Inside the block every crossing is bounded to 8.0 ns of wire and logic with no hold
 check (``constraints/crossings.sdc``). The chip needs no phase relation between the clocks and
 must not add one in its constraints. All timing targets are met at the slow corner (1.08 V,
-125 C, 5% OCV) and must hold at the fast corner too. The present misses are in the README.
+125 C, 5% OCV) and must hold at the fast corner too. Release 1.0 meets them at all three corners.
 
-On r17's ECO layout the project's clock report (``flow/clock_report.tcl``, extracted
+On r19's ECO layout the project's clock report (``flow/clock_report.tcl``, extracted
 parasitics with the capacitance scaled by 1.12, slow corner, the constraints' 5% late derate,
 flops and macro clock pins) reads:
 
@@ -247,8 +247,8 @@ flops and macro clock pins) reads:
      - Skew limit (ns)
      - Insertion limit (ns)
    * - ``clk_core``
-     - 2.174 to 2.570
-     - 0.396
+     - 2.176 to 2.573
+     - 0.397
      - 0.6
      - 2.7
    * - ``clk_smp``
@@ -257,7 +257,7 @@ flops and macro clock pins) reads:
      - 0.8
      -
    * - ``clk_ring``
-     - 0.746 to 0.780
+     - 0.746 to 0.781
      - 0.034
      - 0.8
      -
@@ -265,9 +265,9 @@ flops and macro clock pins) reads:
 Each Liberty view is one file for one corner and holds all three clocks. It is written in
 functional mode, with propagated clocks, no source latency and the corner's extracted
 parasitics, so every arc counts from the clock pin. The insertion of each clock stands in the
-view as its ``max_clock_tree_path`` and ``min_clock_tree_path``. For ``clk_core`` in r17
-these read 1.986 to 2.392 ns at the slow corner, 1.275 to 1.545 ns at the typical one and
-0.868 to 1.068 ns at the fast one.
+view as its ``max_clock_tree_path`` and ``min_clock_tree_path``. For ``clk_core`` in r19
+these read 1.988 to 2.395 ns at the slow corner, 1.276 to 1.547 ns at the typical one and
+0.868 to 1.069 ns at the fast one.
 
 .. list-table:: Liberty views
    :header-rows: 1
@@ -360,7 +360,7 @@ Every flop is a scan flop, and chains stay within one clock domain with at most 
 each. The chains are stitched by location after the first placement, so their order is that
 of the layout and is read from the netlist view.
 
-.. list-table:: Chains in r17
+.. list-table:: Chains in r19
    :header-rows: 1
    :widths: 14 34 12 14 26
 
@@ -385,7 +385,7 @@ of the layout and is read from the netlist view.
      - 589
      - 195 to 197
 
-The counts come from the scan shift simulation (``make scan-shift-final``) on r17's ECO
+The counts come from the scan shift simulation (``make scan-shift-final``) on r19's ECO
 netlist, where all 43 chains gave their patterns back after 374 cycles at 25 MHz.
 
 .. list-table:: Test pins
@@ -420,9 +420,9 @@ PLL keep-out
 
 The south-west corner of the block is reserved for the PLL's VCO and loop filter. It is
 656.64 by 840.07 um (25% of the width, snapped to the site grid, by 48% of the height),
-551,624 um2 or 12.00% of the outline, as r17's floorplan check reads it. It is a placement
+551,624 um2 or 12.00% of the outline, as r19's floorplan check reads it. It is a placement
 blockage and a routing obstruction on Metal1 to Metal5. A read of r14's ECO DEF found no
-instance and no signal wire inside it; r17's DEF has not been read that way.
+instance and no signal wire inside it; r19's DEF has not been read that way.
 The ``clk_core`` pin sits 30 um east of it, so the PLL output reaches the block over a short
 route.
 
@@ -479,7 +479,7 @@ analysis run again, since the make target uses the default of 100 um.
 
 The limit is 3% of the supply on each rail, from those ideal sources. The sign-off command
 read 0.043% on VDD and 0.041% on VSS (0.516 and 0.492 mV) at the workload's 60.21 mW on
-r17's ECO layout. The drop in the chip's grid down to the crossings adds to the block's, so
+r19's ECO layout. The drop in the chip's grid down to the crossings adds to the block's, so
 the chip's budget must leave room for the block's share.
 
 Building the views
@@ -531,8 +531,8 @@ writes LEF, Liberty and SDC of a placed database on wires estimated from placeme
 per-region clock report and the idle power ratio come from ``make clock-report-final`` and
 ``make idle-power``, both on the ECO's database.
 
-The views of r17 were built from its ECO database with ``make views`` (into a folder of
-their own, beside ``make signoff``), and the figures above come from them. ``make views-check``
-passed on them (10 of 10 steps: Liberty per mode and corner, corners per mode, SDC per mode).
-The region report's idle power ratio of r17 had not been measured when this was written;
-r16's was 11.07%.
+The views of r19 were built from its ECO database by its ``make signoff`` run, and the
+figures above come from them. ``make views-check`` passed on them (10 of 10 steps: Liberty per
+mode and corner, corners per mode, SDC per mode). The region report's idle power ratio on
+r19's ECO netlist is 10.97% (7.62 of 69.46 mW of standard-cell power at the typical corner),
+with the workload's 36 channels at full load.

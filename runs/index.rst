@@ -189,3 +189,12 @@ what each decided, in `narrative.rst`.
      - 0 router violations in the ECO and at sign-off; DRC 0
      - port buffer output11513 at 302.7 fF (limit 300); 60.21 mW on the workload; IR drop 0.043%; clk_core insertion 2.175 to 2.574 ns
      - `r18_eco_one_round.rst`
+   * - r19
+     - r17's flow results, the ECO of 2e28d48 in one round (port buffers sized up), then the sign-off command's full run with --record: SIGNOFF PASS, 28 checks
+     - +0.037 at sign-off (-0.666 before the ECO)
+     - 0.000 at sign-off
+     - +0.053 (fast) at sign-off
+     - 0
+     - 0 router violations in the ECO and at sign-off; DRC 0
+     - worst capacitance 277.1 fF (limit 300); 60.21 mW on the workload; IR drop 0.043%; clk_core insertion 2.176 to 2.573 ns
+     - `r19_port_buffers.rst`

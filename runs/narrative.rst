@@ -210,9 +210,11 @@ wire, and the ECO now extracts on a copy. One port buffer's capacitance still fa
 302.7 fF against 300 fF, because ``repair_design`` leaves the routed loads of output port
 nets as they are. The ECO now sizes such port buffers up itself.
 
-What comes next
----------------
+r19
+---
 
-r19 keeps r17's flow results and runs the ECO of 2e28d48, which adds the port buffer sizing
-to r18's, then the sign-off command in full again. The misses that stand until then are
-listed in the README and in ``signoff/pending``.
+r19 ran the ECO of 2e28d48 on the same flow results (``r19_port_buffers.rst``). The ECO now
+sizes up every small output port buffer whose routed load is over two thirds of its limit
+(25 of 143), and one round met both corners again. The sign-off command's full run gave
+SIGNOFF PASS with 28 checks passing, and the project's own checks passed on the same
+database. This is the layout that is handed over.
