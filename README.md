@@ -137,9 +137,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, the four-state and scan shift simulations
 with their bad inputs, and the open-net check's bad input. From a clean clone with an empty
-HOME, `.ci/run` took 12 minutes 52 seconds at c171b62 on a machine that was running the
-region report's power replay and the views beside it (14 minutes 44 seconds at e9e5dca beside
-a detailed route).
+HOME, `.ci/run` took 12 minutes 5 seconds at f66c270 on an otherwise idle machine.
 
 `make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`), then runs
 the sign-off command with `--record` (writing `runs/signoff.csv`; its output goes to
