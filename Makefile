@@ -22,12 +22,16 @@ PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
   clock-report-bad
 
 # Each stage's database is kept. A stage is redone when the content of its inputs changes, not
-# their dates, since a new checkout dates every file anew (flow/restart.py).
+# their dates, since a new checkout dates every file anew (flow/restart.py). Where only synthesis's
+# inputs changed, later results are held while synthesis runs again, and kept if its database and
+# constraints come out the same byte for byte.
+RESTART = $(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps \
+  --objects $(FLOW_WORK)/objects/ihp-sg13g2/alness_trk/base --logs $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/base \
+  --eco-results $(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco --eco-logs $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/eco \
+  --placement-settings "$(FLOW_ARGS)"
 restart:
-	@$(PYTHON) $(ROOT)/flow/restart.py --root $(ROOT) --results $(FLOW_RESULTS) --stamps $(FLOW_WORK)/stamps --objects $(FLOW_WORK)/objects/ihp-sg13g2/alness_trk/base \
-	  --logs $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/base --eco-results $(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco \
-	  --eco-logs $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/eco \
-	  --placement-settings "$(FLOW_ARGS)"
+	@$(RESTART)
+	@if [ -e $(FLOW_WORK)/stamps/held.json ]; then $(ORFS) synth && $(RESTART) --after-synthesis; fi
 
 synth: restart
 	$(ORFS) synth
