@@ -175,22 +175,24 @@ rather than to this table.
      - serious
      - Bit-sync writes carry the generation that they started from and are checked in the
        cycle of the write.
-     - Not covered, because no port can show it. A stale write can only land before the
-       next assignment's first dump, and that dump sets the channel's words up afresh (row
-       D1), so the outputs are the same whether the write is dropped or not. wipe stops a
-       synced channel while bit sync works on its last dump and checks that the next
-       assignment starts without bit sync, which covers D1's fresh start. On a copy of the
-       repository whose bit sync writes without the generation check, ``signoff run
-       signoff/alness_trk.toml --only bench`` passed all 16 items, while a print added to
-       that copy showed wipe's two stale writes of channel 23 (generation 1, table 2) taken
-       at 2,456,590 ns. A check bound from the bench into bit sync, which held every
-       histogram write to the table's generation for the dump's channel, failed wipe on that
-       copy ("bit sync wrote word 5 of channel 23 with generation 1, the scheduler's table
-       holds 2", 2,456,590.3 ns) and passed all 16 items on the RTL, in a scratch clone. It
-       is not in the bench, because the sign-off command's design check fails a bench that
-       reaches inside the design (bench/inside). The remaining place for it is an assertion
-       in ``trk_bit_sync``, which changes a frozen RTL file and so the layout's inputs, and
-       that has not been done.
+     - Covered by the assertion at the end of ``trk_bit_sync`` and by the sign-off command's
+       faults check. No port can show a stale write: it can only land before the next
+       assignment's first dump, and that dump sets the channel's words up afresh (row D1),
+       so the outputs are the same whether the write is dropped or not; before the
+       assertion, a copy of the RTL without the generation check passed all 16 bench
+       items. The assertion therefore
+       looks inside: every write after the sweep must go to the channel of the dump in hand,
+       with the generation that the scheduler's table holds for that channel, both read
+       from the dump where it waits rather than from bit sync's registered copies. The
+       faults check applies ``tests/cases/faults/bit_sync_without_generation_check.patch``
+       (the writes without the generation check) to a copy of the project and requires
+       the bench's wipe run to fail. On such a copy, wipe failed at 2,456,590 ns ("write to
+       word 5 of channel 23 after its generation moved on"), the stale write of the
+       channel's state word that wipe's stop of a synced channel provokes; on the RTL all
+       16 items pass with the assertion. wipe also checks that the next assignment starts
+       without bit sync, which covers D1's fresh start. Synthesis ignores assertions, and
+       with this one the flow's synthesized database and constraints are byte for byte
+       those of r19's layout (run r20).
    * - D1
      - The generation table restarts at 0 after a core reset, while the back-end memories
        keep arbitrary contents (at power-up too). After the first start (generation 1),

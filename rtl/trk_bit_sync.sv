@@ -487,4 +487,16 @@ module trk_bit_sync
     endcase
   end
 
+  // Review row S6: after the sweep, a write lands only in the words of the channel whose dump
+  // is in hand, and only while the scheduler's table still holds that dump's generation. The
+  // dump is read where it waits, not from the registered copies above, so that the check
+  // stands apart from the write enable that it checks. It stands last in the module, so that
+  // the lines of the logic above, and the names that synthesis derives from them, stay as
+  // they were.
+  assert property (@(posedge clk) disable iff (!rst_n)
+      !(mem_en && mem_we && state != CLEAR) ||
+      (mem_addr[8:3] == in_data.channel && gen_table[in_data.channel] == in_data.gen))
+    else $error("trk_bit_sync: write to word %0d of channel %0d after its generation moved on",
+                mem_addr[2:0], mem_addr[8:3]);
+
 endmodule

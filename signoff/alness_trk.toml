@@ -91,3 +91,10 @@ reason = "history_count is only ever 19 or 1, so its bit 0 is a constant 1; entr
 # thread, against about 80 minutes for the main rules in tiles.
 [decks]
 extra_rules = false
+
+# Design review row S6: no port shows a stale bit-sync write, so the assertion at the end of
+# trk_bit_sync stands for it. Without the generation check it must fail the bench's wipe run.
+[[fault]]
+name = "bit_sync_without_generation_check"
+patch = "tests/cases/faults/bit_sync_without_generation_check.patch"
+fails = "bench:run/test=wipe"
