@@ -2,6 +2,7 @@
 """Per-region clock and idle power report of the final layout, judged against the specification's targets."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -115,7 +116,9 @@ def main():
     clock = read_clock_report(Path(options.clock), failures)
     power = read_power_report(Path(options.power), failures)
     lines = ["Alness-TRK clock regions and idle power of the final layout", ""]
-    databases = {line for line in clock["header"] + power["header"] if line.startswith("database ")}
+    # The two tools name the same file by different paths when build/ is a link
+    databases = {os.path.realpath(line.split(" ", 1)[1]) for line in clock["header"] + power["header"]
+                 if line.startswith("database ")}
     if len(databases) > 1:
         failures.append("the clock and idle power reports read different databases")
 
