@@ -9,11 +9,11 @@ side. The outline is 2,625.60 by 1,750.14 um (1.5:1, long side east-west), fixed
 freeze, with ``LANES`` = 3. The ports and their behaviour are in *Alness-TRK interface*, and
 the floorplan is derived in *Alness-TRK specification*, section "Floorplan".
 
-Positions below are those of run r19, the signed-off layout of release 1.0, read from the
-DEF of its timing ECO. Pins, macros, keep-out and power grid are all fixed by the end of
-placement and the ECO does not move them. Coordinates are in microns from the block's
-south-west corner. The figures of r19 in this document were printed by ``make
-integration-figures`` from r19's build.
+Positions below are those of run r20, the signed-off layout of release 1.1, read from the DEF
+of its timing ECO. r20 repeats the layout of release 1.0 (run r19) stage by stage. Pins,
+macros, keep-out and power grid are all fixed by the end of placement and the ECO does not move
+them. Coordinates are in microns from the block's south-west corner. The figures of r20 in this
+document were printed by ``make integration-figures`` from r20's build.
 
 Pins
 ====
@@ -24,7 +24,7 @@ places the pins inside it after the first placement. The accumulator and nav-bit
 upright on the east edge and the measurement stream takes the stretch between them, so the
 core's scan pins share the north edge with the ring.
 
-.. list-table:: Pins by edge in r19
+.. list-table:: Pins by edge in r20
    :header-rows: 1
    :widths: 8 36 9 24 23
 
@@ -133,10 +133,10 @@ that the flow repairs with it free. Samples are valid from 24 ns after the risin
 Note that every budget counts from the mean arrival of its clock at the block's registers,
 not from the clock pin (``at_mean_arrival`` in ``constraints/ports.sdc``). That is the block's
 internal view. At the chip the block is timed from its pins through its Liberty view, whose
-arcs include the block's own insertion delay. For r19 the views give these figures, worst
+arcs include the block's own insertion delay. For r20 the views give these figures, worst
 over each group of pins, outputs at 25 fF. They are views of the ECO's routed database.
 
-.. list-table:: Liberty arcs at the pins, r19
+.. list-table:: Liberty arcs at the pins, r20
    :header-rows: 1
    :widths: 34 17 17 16 16
 
@@ -233,7 +233,7 @@ check (``constraints/crossings.sdc``). The chip needs no phase relation between 
 must not add one in its constraints. All timing targets are met at the slow corner (1.08 V,
 125 C, 5% OCV) and must hold at the fast corner too. Release 1.0 meets them at all three corners.
 
-On r19's ECO layout the project's clock report (``flow/clock_report.tcl``, extracted
+On r20's ECO layout the project's clock report (``flow/clock_report.tcl``, extracted
 parasitics with the capacitance scaled by 1.12, slow corner, the constraints' 5% late derate,
 flops and macro clock pins) reads:
 
@@ -265,7 +265,7 @@ flops and macro clock pins) reads:
 Each Liberty view is one file for one corner and holds all three clocks. It is written in
 functional mode, with propagated clocks, no source latency and the corner's extracted
 parasitics, so every arc counts from the clock pin. The insertion of each clock stands in the
-view as its ``max_clock_tree_path`` and ``min_clock_tree_path``. For ``clk_core`` in r19
+view as its ``max_clock_tree_path`` and ``min_clock_tree_path``. For ``clk_core`` in r20
 these read 1.988 to 2.395 ns at the slow corner, 1.276 to 1.547 ns at the typical one and
 0.868 to 1.069 ns at the fast one.
 
@@ -360,7 +360,7 @@ Every flop is a scan flop, and chains stay within one clock domain with at most 
 each. The chains are stitched by location after the first placement, so their order is that
 of the layout and is read from the netlist view.
 
-.. list-table:: Chains in r19
+.. list-table:: Chains in r20
    :header-rows: 1
    :widths: 14 34 12 14 26
 
@@ -385,7 +385,7 @@ of the layout and is read from the netlist view.
      - 589
      - 195 to 197
 
-The counts come from the scan shift simulation (``make scan-shift-final``) on r19's ECO
+The counts come from the scan shift simulation (``make scan-shift-final``) on r20's ECO
 netlist, where all 43 chains gave their patterns back after 374 cycles at 25 MHz.
 
 .. list-table:: Test pins
@@ -420,9 +420,9 @@ PLL keep-out
 
 The south-west corner of the block is reserved for the PLL's VCO and loop filter. It is
 656.64 by 840.07 um (25% of the width, snapped to the site grid, by 48% of the height),
-551,624 um2 or 12.00% of the outline, as r19's floorplan check reads it. It is a placement
+551,624 um2 or 12.00% of the outline, as r20's floorplan check reads it. It is a placement
 blockage and a routing obstruction on Metal1 to Metal5. A read of r14's ECO DEF found no
-instance and no signal wire inside it; r19's DEF has not been read that way.
+instance and no signal wire inside it; r20's DEF has not been read that way.
 The ``clk_core`` pin sits 30 um east of it, so the PLL output reaches the block over a short
 route.
 
@@ -479,7 +479,7 @@ analysis run again, since the make target uses the default of 100 um.
 
 The limit is 3% of the supply on each rail, from those ideal sources. The sign-off command
 read 0.043% on VDD and 0.041% on VSS (0.516 and 0.492 mV) at the workload's 60.21 mW on
-r19's ECO layout. The drop in the chip's grid down to the crossings adds to the block's, so
+r20's ECO layout. The drop in the chip's grid down to the crossings adds to the block's, so
 the chip's budget must leave room for the block's share.
 
 Building the views
@@ -531,8 +531,8 @@ writes LEF, Liberty and SDC of a placed database on wires estimated from placeme
 per-region clock report and the idle power ratio come from ``make clock-report-final`` and
 ``make idle-power``, both on the ECO's database.
 
-The views of r19 were built from its ECO database by its ``make signoff`` run, and the
+The views of r20 were built from its ECO database by its ``make signoff`` run, and the
 figures above come from them. ``make views-check`` passed on them (10 of 10 steps: Liberty per
 mode and corner, corners per mode, SDC per mode). The region report's idle power ratio on
-r19's ECO netlist is 10.97% (7.62 of 69.46 mW of standard-cell power at the typical corner),
+r20's ECO netlist is 10.97% (7.62 of 69.46 mW of standard-cell power at the typical corner),
 with the workload's 36 channels at full load.

@@ -198,3 +198,12 @@ what each decided, in `narrative.rst`.
      - 0 router violations in the ECO and at sign-off; DRC 0
      - worst capacitance 277.1 fF (limit 300); 60.21 mW on the workload; IR drop 0.043%; clk_core insertion 2.176 to 2.573 ns
      - `r19_port_buffers.rst`
+   * - r20
+     - fresh checkout of 10cc63e (the bit-sync assertion) rebuilt from synthesis at r19's thread counts, the ECO of 2e28d48's script in one round, then the sign-off command's full run with --record: SIGNOFF PASS, 30 checks, faults included
+     - +0.037 at sign-off (-0.666 before the ECO)
+     - 0.000 at sign-off
+     - +0.053 (fast) at sign-off
+     - 0 (7,005,110 um)
+     - 0 router violations in the ECO and at sign-off; DRC 0
+     - synthesized database identical to r19's; worst capacitance 277.1 fF; 60.21 mW on the workload; IR drop 0.043%; clk_core insertion 2.176 to 2.573 ns
+     - `r20_bit_sync_assertion.rst`

@@ -218,3 +218,16 @@ sizes up every small output port buffer whose routed load is over two thirds of 
 (25 of 143), and one round met both corners again. The sign-off command's full run gave
 SIGNOFF PASS with 28 checks passing, and the project's own checks passed on the same
 database. This is the layout that is handed over.
+
+r20
+---
+
+The assertion for design review row S6 (10cc63e) went into ``trk_bit_sync`` as a concurrent
+boolean assertion, which the flow's synthesis ignores, so the synthesized database stayed
+byte for byte r19's. r20 rebuilt everything from that checkout on a new machine at the
+thread counts of r16, r17 and r19, and repeated r19 stage by stage to the ECO's result
+(``r20_bit_sync_assertion.rst``). The sign-off command's full run gave SIGNOFF PASS with 30
+checks, the lock and the new faults check among them: a copy without the generation check
+fails the bench's wipe run on the assertion. The region report first failed because it
+compared its two inputs' database paths as text, and ``build/`` was a link. It now compares
+the files, and passed on the same database.
