@@ -482,6 +482,63 @@ read 0.043% on VDD and 0.041% on VSS (0.516 and 0.492 mV) at the workload's 60.2
 r20's ECO layout. The drop in the chip's grid down to the crossings adds to the block's, so
 the chip's budget must leave room for the block's share.
 
+Fill and density
+================
+
+The block is handed over without metal or active fill, and the chip's fill must cover it.
+The kit's density rules are not part of the block's sign-off. We ran them once on r20's GDS
+through the sign-off command's DRC check with ``density = true`` in a scratch copy of the
+configuration, and they fail as expected for an unfilled block:
+
+.. list-table:: Global densities of r20's GDS, no fill
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Density
+     - Minimum
+     - Maximum
+   * - Activ
+     - 29.03%
+     - 35%
+     - 55%
+   * - GatPoly
+     - 16.50%
+     - 15%
+     - none
+   * - Metal1
+     - 25.85%
+     - 35%
+     - 60%
+   * - Metal2
+     - 14.37%
+     - 35%
+     - 60%
+   * - Metal3
+     - 17.62%
+     - 35%
+     - 60%
+   * - Metal4
+     - 16.71%
+     - 35%
+     - 60%
+   * - Metal5
+     - 8.13%
+     - 35%
+     - 60%
+   * - TopMetal1
+     - 13.35%
+     - 25%
+     - 70%
+   * - TopMetal2
+     - 0%
+     - 25%
+     - 70%
+
+The 800 um windows also fall short of 25% coverage: 4 on Activ, 5 on Metal1 and 24 each on
+Metal2 to Metal5. Every global density is under its maximum, and the slotting rules found
+nothing. TopMetal2 belongs to the chip, so its density can only be met there.
+
 Building the views
 ==================
 

@@ -135,9 +135,28 @@ the same database, then passed::
 
 The full-load window carries the workload's 36 channels, not the requirement's 48.
 
+Density
+-------
+
+The sign-off run's DRC ran the kit's main deck. The density rules were then run once on the
+same GDS by ``signoff run signoff/alness_trk.toml --only drc`` in a scratch copy of a595617
+whose configuration adds ``density = true`` (25 min 40 s). As expected for a block without
+fill, 14 rules fail, all of them minimums::
+
+    Activ      Density % = 29.03%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 25.85%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 14.37%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % =  8.13%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 13.35%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    fail rule/M2Fil.h: 24 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio
+         for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+
+The block is handed over unfilled, and ``doc/integration.rst`` gives the chip these figures.
+
 Not run
 -------
 
-DRC ran the kit's main deck. The extra rules were not run (``decks.extra_rules`` is false,
-as a release of a block of over 10,000 cells leaves them out), and density was not checked.
-The check against the RTL rests 99 of 36,971 compare points on 20,000 random cycles.
+The kit's extra DRC rules were not run in the sign-off run (``decks.extra_rules`` is false,
+as a release of a block of over 10,000 cells leaves them out). The check against the RTL
+rests 99 of 36,971 compare points on 20,000 random cycles.
