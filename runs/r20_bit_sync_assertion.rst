@@ -154,9 +154,19 @@ fill, 14 rules fail, all of them minimums::
 
 The block is handed over unfilled, and ``doc/integration.rst`` gives the chip these figures.
 
+Extra rules
+-----------
+
+The sign-off run leaves out the kit's extra DRC rules (``decks.extra_rules`` is false, as a
+release of a block of over 10,000 cells leaves them out). They were run once on the same GDS
+by ``signoff run signoff/alness_trk.toml --only drc -j 6`` in a scratch copy of a595617 whose
+configuration sets ``extra_rules = true``, beside the density run. It passed in 105 min 34 s,
+two of its six parts running flat on one thread::
+
+    PASS  drc          3 of 3 items passed, 6329 s
+    deck ran 862 KLayout rules
+
 Not run
 -------
 
-The kit's extra DRC rules were not run in the sign-off run (``decks.extra_rules`` is false,
-as a release of a block of over 10,000 cells leaves them out). The check against the RTL
-rests 99 of 36,971 compare points on 20,000 random cycles.
+The check against the RTL rests 99 of 36,971 compare points on 20,000 random cycles.

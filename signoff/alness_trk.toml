@@ -87,8 +87,8 @@ registers = ["u_wipe.history_count[0]", "u_wipe.entry_index[0]", "u_wipe.entry_i
 reason = "history_count is only ever 19 or 1, so its bit 0 is a constant 1; entry_index[2:0] always equals history_addr[2:0], since the slot bases are multiples of 40, and synthesis merges the two; nav_remainder[3:0] is never read, since the divisor it is compared with is a multiple of 16. What these bits feed rests on the random runs"
 
 # The kit's extra rules are left out, as a release of a block of over 10,000 cells leaves them out.
-# On r12's layout they passed but took 3 h 35 min, with two of their six parts running flat on one
-# thread, against about 80 minutes for the main rules in tiles.
+# They passed on r12's layout in 3 h 35 min and on r20's in 105 min, with two of their six parts
+# running flat on one thread, against 17 to 80 minutes for the main rules in tiles.
 [decks]
 extra_rules = false
 

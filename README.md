@@ -115,8 +115,11 @@ channel active.
   proved the `ME_WB_CHECK` mutant equivalent. The bars pass (28 of 30, 16 of 20).
 - **Faults in CI.** CI does not run the faults check, since it copies the build while CI's
   flow writes into it. `make signoff` and the release run do.
-- **DRC scope.** The kit's extra rules were not run (the sign-off command leaves them out of a
-  block of over 10,000 cells, as at a release), and density was not checked.
+- **DRC scope and fill.** The sign-off run leaves out the kit's extra rules (as a release of a
+  block of over 10,000 cells does); run once on r20's GDS with them, the sign-off command's
+  DRC passed 862 rules in 105 min. The block has no fill, and the kit's density rules, run
+  once on r20's GDS, fail 14 minimums (Metal2 14.37%, Metal5 8.13% against 35%); the figures
+  for the chip's fill are in `doc/integration.rst`.
 
 ## Releases
 
@@ -148,8 +151,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, the four-state and scan shift simulations
 with their bad inputs, and the open-net check's bad input. From a clean clone with an empty
-HOME, `.ci/run` took 6 minutes 25 seconds at 10cc63e, beside the flow's placement at 8
-threads, on a 15-core machine.
+HOME, `.ci/run` took 6 minutes 39 seconds at a595617 on a 15-core machine, beside two DRC
+runs.
 
 `make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`), then runs
 the sign-off command with `--record` (writing `runs/signoff.csv`; its output goes to
