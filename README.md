@@ -151,8 +151,7 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or a
 unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, the four-state and scan shift simulations
 with their bad inputs, and the open-net check's bad input. From a clean clone with an empty
-HOME, `.ci/run` took 6 minutes 39 seconds at a595617 on a 15-core machine, beside two DRC
-runs.
+HOME, `.ci/run` took 6 minutes 4 seconds at 79f386b on an otherwise idle 15-core machine.
 
 `make signoff` rebuilds the design to the ECO's GDS (`make final`, then `make eco`), then runs
 the sign-off command with `--record` (writing `runs/signoff.csv`; its output goes to
