@@ -17,6 +17,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 
+.PHONY: signoff-quick-eco1
 .PHONY: ci-parts restart synth floorplan global-place place flow-checks check-floorplan check-floorplan-bad \
   flow-checks-bad ci-flow early timing-report clean-flow ci signoff-quick picture cts clock-report \
   clock-report-bad
@@ -42,11 +43,19 @@ floorplan: restart
 global-place: restart
 	$(ORFS) $(PLACED)
 
-place: restart
-	$(ORFS) place
+# Thread counts of the layout's stages. Placement, the clock tree and routing repeat exactly only at
+# a fixed count, so these stay as r16 to r20 ran them. At them a new build takes about 85 minutes to
+# the ECO's layout on a 15-core machine; at 6 threads throughout, 5 h 33 min.
+PLACE_THREADS = 8
+CTS_THREADS = 6
+ROUTE_THREADS = 8
+ECO_THREADS = 8
 
-cts: restart
-	$(ORFS) cts
+place: restart
+	$(ORFS) NUM_CORES=$(PLACE_THREADS) place
+
+cts: place
+	$(ORFS) NUM_CORES=$(CTS_THREADS) cts
 
 # Insertion delay and skew by clock region, the gated share and the gate enables, at the slow corner
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/alness_trk/base
@@ -143,6 +152,10 @@ early: global-place
 signoff-quick:
 	signoff run signoff/alness_trk.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci
 
+# The same on the ECO's patched copy: its bench, coverage and mutants
+signoff-quick-eco1: eco1-src
+	signoff run signoff/alness_trk_eco1.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci_eco1
+
 # The sign-off checks, the flow and the simulations run side by side. CI places without the
 # timing- and routability-driven passes of global placement, which would double its time and add
 # no check: every check in CI reads the placed netlist, the keep-out, the pins and the chains.
@@ -150,7 +163,8 @@ CI_FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts FLOW_ARGS="$(CI_FLOW_ARGS)"
 
-ci-parts: model-tests vectors-check signoff-quick ci-flow early fourstate scan-shift scan-shift-bad fourstate-bad spef-opens-bad
+ci-parts: model-tests vectors-check signoff-quick signoff-quick-eco1 ci-flow early fourstate scan-shift scan-shift-bad fourstate-bad \
+  spef-opens-bad
 
 timing-report: global-place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/timing_report.tcl PLACED_DB=$(PLACED) RUN_LOG_NAME_STEM=timing_report
@@ -249,8 +263,8 @@ scan-shift-bad: $(if $(filter $(PLACED),$(SCAN_DB)),global-place)
   views-sdc signoff signoff-run
 
 # Whole flow to the routed, filled layout and its GDS
-final: restart
-	$(ORFS) finish
+final: cts
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 # Timing ECO on the routed layout, as the flow variant eco. Its filled database then takes the
 # flow's own report and GDS steps, which write 6_final.odb, .gds, .def, .v and .spef there. The
@@ -262,10 +276,10 @@ eco: final
 	$(MAKE) --no-print-directory $(ECO_DB)
 
 $(ECO_DB): $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/spef_opens.py
-	cd $(ROOT) && $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	cd $(ROOT) && $(ORFS) run NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  ECO_SDC=$(ROOT)/constraints/alness_trk_flow.sdc
-	cd $(ROOT) && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cd $(ROOT) && $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	@$(PYTHON) $(ROOT)/flow/spef_opens.py $(ECO_RESULTS)/6_final.spef | tail -20; \
 	if [ $${PIPESTATUS[0]} -ne 0 ]; then mv $(ECO_DB) $(ECO_RESULTS)/6_final_open.odb; \
@@ -371,24 +385,32 @@ views-check-bad:
 	  grep "^FAIL" $(VIEWS_BAD_DIR)/check.log; echo "the views check rejected the missing arc, as expected"; \
 	else echo "the views check failed without naming the missing arc"; exit 1; fi
 
-# Sign-off from a clean checkout: the flow to the ECO's GDS, then the sign-off command (with
-# --record, which writes runs/signoff.csv) beside the project's own checks and the views, which
-# read the same database. Every step runs even when one before it failed, and the run then fails
-# at the end with a list of what failed. Each step is a make of its own, so that make -n only
-# prints them; the sign-off command's output goes to build/signoff_run.log.
-SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final region-report
-SIGNOFF_CORES ?= 8
+# Sign-off of both configurations from a clean checkout: the released design (the flow to its ECO's
+# GDS) and the functional ECO on it. Each sign-off command run (with --record, which writes its
+# rows of runs/signoff.csv under a lock) starts as soon as its layout is built, and the two run
+# side by side while the project's own checks and the views read the same databases. Every step
+# runs even when one before it failed, and the run then fails at the end with a list of what
+# failed. The commands' output goes to build/signoff_run.log and build/signoff_run_eco1.log.
+SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final region-report views views-check
+SIGNOFF_ECO1_CHECKS = check-floorplan-eco1 fourstate-eco1 scan-shift-eco1 region-report-eco1 eco1-views eco1-views-check
+SIGNOFF_CORES ?= 6
 SIGNOFF_LOG = $(ROOT)/build/signoff_run.log
+SIGNOFF_ECO1_LOG = $(ROOT)/build/signoff_run_eco1.log
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory eco || failed=" eco"; \
-	echo "sign-off command started beside the checks; its output goes to $(SIGNOFF_LOG)"; \
+	echo "sign-off command of the released design started; its output goes to $(SIGNOFF_LOG)"; \
 	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	for target in $(SIGNOFF_CHECKS) views views-check; do \
+	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1"; \
+	echo "sign-off command of the ECO started; its output goes to $(SIGNOFF_ECO1_LOG)"; \
+	$(MAKE) --no-print-directory signoff-run-eco1 > $(SIGNOFF_ECO1_LOG) 2>&1 & signoff_eco1_pid=$$!; \
+	for target in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO1_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff-run"; \
+	wait $$signoff_eco1_pid || failed="$$failed signoff-run-eco1"; \
 	tail -40 $(SIGNOFF_LOG); \
+	tail -40 $(SIGNOFF_ECO1_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
@@ -401,3 +423,75 @@ power-sources:
 
 signoff-run:
 	signoff run signoff/alness_trk.toml -j $(SIGNOFF_CORES) --record
+
+# Functional ECO 1: register map revision 2 on the released layout
+# The released RTL and scripts stay as they are. make eco1 lays a copy of this checkout in build/eco1/src
+# with the patch in eco/ applied, synthesizes the patched RTL there as the reference for the
+# equivalence check, and runs flow/eco1.tcl on the released ECO's database as the flow variant eco1.
+# Its layout is redone only when the released ECO's stamp or the ECO's own scripts change in content.
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-views-check eco1-checks signoff-run-eco1
+ECO1_WORK = $(ROOT)/build/eco1
+ECO1_SRC = $(ECO1_WORK)/src
+ECO1_PATCH = $(ROOT)/eco/register_map_rev2.patch
+ECO1_FLOW = $(ECO1_WORK)/flow
+ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/alness_trk/eco1
+ECO1_DB = $(ECO1_RESULTS)/6_final.odb
+ECO1_STAMP = $(FLOW_WORK)/stamps/eco1.sha1
+ECO1_INPUTS = $(FLOW_WORK)/stamps/eco.sha1 $(ROOT)/flow/eco1.tcl $(ROOT)/flow/eco_common.tcl $(ROOT)/flow/spef_opens.py
+# The ECO repeats exactly only at a fixed thread count, like the stages before it
+ECO1_THREADS = 8
+
+eco1-src:
+	$(PYTHON) $(ROOT)/flow/eco_copy.py --root $(ROOT) --patch $(ECO1_PATCH) --out $(ECO1_SRC) --design $(ECO1_WORK)/design.json
+
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) synth FLOW_WORK=$(ECO1_FLOW) THREADS=$(ECO1_THREADS)
+
+eco1: eco eco1-synth
+	@stamp=$$(cat $(ECO1_INPUTS) | sha1sum | cut -c1-40); \
+	if [ -f $(ECO1_DB) ] && [ "$$stamp" = "$$(cat $(ECO1_STAMP) 2>/dev/null)" ]; then \
+	  echo "ECO1 layout kept: its inputs are unchanged"; exit 0; fi; \
+	rm -rf $(ECO1_RESULTS) $(ECO1_STAMP) && cd $(ROOT) && \
+	$(ORFS) run NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1 RUN_SCRIPT=$(ROOT)/flow/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 \
+	  ECO1_SOURCE_DB=$(ECO_DB) ECO1_SOURCE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  ECO_SDC=$(ROOT)/constraints/alness_trk_flow.sdc && \
+	$(ORFS) NUM_CORES=$(ECO1_THREADS) FLOW_VARIANT=eco1 do-6_report do-gds && \
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc && \
+	$(PYTHON) $(ROOT)/flow/spef_opens.py $(ECO1_RESULTS)/6_final.spef | tail -5; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then mv $(ECO1_DB) $(ECO1_RESULTS)/6_final_open.odb; \
+	  echo "the ECO's layout has open nets: 6_final.odb kept as 6_final_open.odb"; exit 1; fi; \
+	echo $$stamp > $(ECO1_STAMP)
+
+# Hand-off views of the ECO's layout, read back as the release's are
+ECO1_VIEWS = $(ECO1_WORK)/views
+eco1-views: eco1
+	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO1_DB) VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds VIEWS_DIR=$(ECO1_VIEWS)
+
+eco1-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS_DIR=$(ECO1_VIEWS)
+
+# The project's own checks on the ECO's layout: the floorplan and scan targets, the four-state
+# reset simulation of the patched RTL, the scan shift through every chain and the region report,
+# whose power part replays the patched bench's workload
+.PHONY: check-floorplan-eco1 fourstate-eco1 scan-shift-eco1 region-report-eco1 picture-eco1
+check-floorplan-eco1: eco1
+	$(OPENROAD) -python $(ROOT)/flow/check_floorplan.py \
+	  --config $(ROOT)/flow/config.mk --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb --placed $(ECO1_DB)
+
+fourstate-eco1: eco1-src
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) fourstate FOURSTATE_WORK=$(ECO1_WORK)/fourstate
+
+scan-shift-eco1: eco1
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO1_DB) SCAN_WORK=$(ECO1_WORK)/scan_shift
+
+region-report-eco1: eco1
+	$(MAKE) --no-print-directory region-report REGION_DB=$(ECO1_DB) REGION_SDC=$(ECO1_RESULTS)/6_final.sdc \
+	  REGION_SPEF=$(ECO1_RESULTS)/6_final.spef REGION_WORK=$(ECO1_WORK)/region_report POWER_CHECKOUT=$(ECO1_SRC)
+
+picture-eco1: eco1
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_DB) PICTURE_PNG=$(ECO1_WORK)/routed_full.png \
+	  PICTURE_WIDTH=1400 PICTURE_NETS=1 openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
+	convert $(ECO1_WORK)/routed_full.png -resize 720x -colors 64 $(ECO1_WORK)/routed.png
+
+signoff-run-eco1:
+	signoff run signoff/alness_trk_eco1.toml -j $(SIGNOFF_CORES) --record
