@@ -721,8 +721,9 @@ sequence number, dropped or not, so the receiver sees exactly as many missing nu
 sequence number 0, and ``SEQ`` shows the number of the next record. The depth of the FIFO is
 not part of the interface.
 
-While ``CONTROL`` stream enable is clear, new records are dropped and counted in the same
-way. Records already in the FIFO are still sent.
+While ``CONTROL`` stream enable is clear, new records are discarded without a count and
+without a sequence number, so ``DROPS`` and ``SEQ`` stay as they are and the receiver sees no
+gap for them. Records already in the FIFO are still sent.
 
 Resets
 ======
@@ -840,9 +841,11 @@ Where requests meet
        new requests are nak'd. No response is lost.
    * - Ring requests during a reset
      - As in `Resets`_.
-   * - Record FIFO full, or stream disabled
+   * - Record FIFO full
      - The whole record is dropped, ``DROPS`` goes up and its sequence number is used up. No
        record is split.
+   * - Stream disabled
+     - The record is discarded. ``DROPS`` and ``SEQ`` stay as they are.
    * - Two commands in a row
      - The second trigger is nak'd while the first command holds the command register, which
        takes a few cycles unless the first waits for a prefetch. The nak'd trigger has no
