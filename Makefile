@@ -492,6 +492,10 @@ picture-eco1: eco1
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_DB) PICTURE_PNG=$(ECO1_WORK)/routed_full.png \
 	  PICTURE_WIDTH=1400 PICTURE_NETS=1 openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
 	convert $(ECO1_WORK)/routed_full.png -resize 720x -colors 64 $(ECO1_WORK)/routed.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO1_DB) PICTURE_PNG=$(ECO1_WORK)/changed_full.png \
+	  PICTURE_WIDTH=1400 PICTURE_AREA="1350 650 2450 1350" PICTURE_HIGHLIGHT="eco1_*" \
+	  openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
+	convert $(ECO1_WORK)/changed_full.png -resize 720x -colors 64 $(ECO1_WORK)/changed.png
 
 signoff-run-eco1:
 	signoff run signoff/alness_trk_eco1.toml -j $(SIGNOFF_CORES) --record

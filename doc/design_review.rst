@@ -7,7 +7,10 @@ only the requirements and the plan. They worked concrete cases through it and re
 faults that they could show, and rows R1 to R12 are their findings. A second review of the
 revised plan gave rows S1 to S6. Rows D1 to D6 were found while writing the specification,
 row D7 while bringing up the top-level testbench and row D8 in the first global route of the
-design, and their fix column says how the design settles each of them.
+design, and their fix column says how the design settles each of them. Register map revision 2
+(release 1.2), a functional ECO, was reviewed in the same way by a reviewer who had no part in
+it, who had the requirements, the plan, the patch, the revised documents and the ECO script.
+Rows E1 to E5 are the findings, some of which the revision's own testbench run also hit.
 
 Severity is serious where the block gives wrong results or misses a target, moderate where
 it works only with margin taken from elsewhere and minor otherwise. The cover names the
@@ -294,3 +297,49 @@ rather than to this table.
      - runs r07 and r08. The global route of r08's placement, with the clock nets unbuilt,
        overflowed by 150, all at the upright channel-state macro. Run r14, with the clock
        tree built and CS at the east edge, routed without overflow.
+   * - E1
+     - The patch changed the RTL and the documents but not the testbench. The bench still
+       expected ``ID`` 0xA17C0103 and failed every run on the revised RTL, and no run wrote
+       the five statistics, so no test showed a clear reaching a closed ``g_sched`` or
+       ``g_meas``, a clear meeting an event, or a clear followed by a read.
+     - serious
+     - The patch carries the bench for revision 2: the new ``ID``, and a run that clears
+       each statistic in traffic, finds each meeting at the ports and checks that the clear
+       wins, and clears as the first access after a core reset.
+     - statistics, in the patched copy's bench
+   * - E2
+     - The interface said that four records wait while ``meas_ready`` is low and that the
+       sink keeps the fifth if it raises ``meas_ready`` in the cycle before the fifth
+       arrives. A sink that took beat 0 and then lowered ``meas_ready`` leaves beat 1 in the
+       output register with the FIFO empty. Four records then fill all eight places, and the
+       fifth is dropped with ``meas_ready`` raised one cycle before it, since a beat that
+       leaves in the cycle of an arrival does not make room.
+     - moderate
+     - The interface gives the rule in beats and both cases. A sink that raises
+       ``meas_ready`` two cycles before the fifth record loses nothing. The RTL is unchanged,
+       because room that counted the same cycle's pop would put the ``meas_ready`` input in
+       the accept path.
+     - statistics, at the bound and one cycle past it
+   * - E3
+     - The interface said that records offered while stream enable is clear are dropped and
+       counted and use up their sequence numbers. The RTL takes them without a count and
+       without a number, as it has since release 1.0.
+     - moderate
+     - The interface says what the RTL does, for both revisions. A receiver sees no gap for
+       records that the disabled stream discarded.
+     - statistics, with the stream disabled over part of a block's records
+   * - E4
+     - The ECO's run record said that opening ``g_sched`` and ``g_meas`` for every register
+       request costs no idle power, because no register is accessed in the bench's idle
+       window. The workload polls ``BLOCK`` and ``CMD_RESULT`` and triggers 30 stops there.
+     - minor
+     - The record says so, and the idle ratio of the ECO's layout is measured from the
+       patched bench's workload.
+     - ``make region-report-eco1``
+   * - E5
+     - The interface said that the first pass that begins after a clear of ``PASS_MAX`` sets
+       it. A maximum is measured at the first sample pair of the next pass, so the first
+       value is that of the pass that ends there, which may have begun before the clear.
+     - minor
+     - Reworded for the pass, swap and wait maxima.
+     - statistics, which reads each maximum right after its clear in mid-block

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index e046110..0517895 100644
+index 4695069..2f70cca 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -363,7 +363,8 @@ Registers
@@ -72,7 +72,7 @@ index e046110..0517895 100644
  12 x ``LANES`` and above read 0, because such a channel cannot be started.
  
  ``CONTROL.run`` lets the scheduler run passes. It is looked at when a block completes while
-@@ -515,6 +517,42 @@ clear and across a reset of the sample domain.
+@@ -515,6 +517,43 @@ clear and across a reset of the sample domain.
  block that completes before the previous one has been taken. They only happen with clocks
  outside their specification, and the records of such a block carry no meaning.
  
@@ -107,15 +107,16 @@ index e046110..0517895 100644
 +performs the write. That is the cycle in which a read sent at the same place in the request
 +stream would sample the register, so a read that follows the clear returns 0 unless an
 +event has come after it. The write response leaves after the clear has taken effect. After
-+a clear, a maximum starts again from the next measurement, so the first pass that begins
-+after a clear of ``PASS_MAX`` sets it, and a clear of ``WAIT_MAX`` while the engine is
-+between blocks leaves it at 0 until the next block's first pass. What happens when a clear
++a clear, a maximum starts again from the next measurement. Each measurement is taken at the
++first sample pair of a pass, so the first value after a clear of ``PASS_MAX`` is the pass
++that ends at the next first pair, which may have begun before the clear. A swap or a wait
++that straddles a clear is measured whole in the same way. What happens when a clear
 +meets an event in the same cycle is given in `Where requests meet`_.
 +
  ``BSYNC`` resets to a margin of 4 and a minimum leading count of 8. ``LOOP_GAINS`` holds
  four shift amounts, which the loop engine reads at each update. Their use is defined in
  *Alness-TRK specification*, section "Back-end arithmetic". A new value applies from the next
-@@ -718,8 +756,17 @@ Tracking never waits for the stream. A record that finds no room for both beats
+@@ -718,8 +757,28 @@ Tracking never waits for the stream. A record that finds no room for both beats
  record FIFO is dropped whole and ``DROPS`` goes up by one. Every record gets the next 12-bit
  sequence number, dropped or not, so the receiver sees exactly as many missing numbers
  (modulo 4,096) as records were dropped. The first record after the core leaves reset has
@@ -123,19 +124,30 @@ index e046110..0517895 100644
 -not part of the interface.
 +sequence number 0, and ``SEQ`` shows the number of the next record.
 +
-+The FIFO holds eight beats, so four records wait behind the output register. A record is
-+queued only when both of its beats fit. A record taken by the FIFO in cycle t of
-+``clk_core`` appears on ``meas_data`` in cycle t + 2 when the FIFO is empty and the stream
-+idle. While ``meas_ready`` stays low, beat 0 of the first waiting record stands in the output
-+register and its beat 1 and three more records fill seven of the eight places, so the fifth
-+record that arrives is dropped. A sink that lowers ``meas_ready`` must therefore raise it
-+again no later than the cycle before the fifth record arrives, counted from the first
-+record that is still waiting, to lose nothing. Raised in the cycle of that arrival, it is
-+one cycle late and the record is dropped.
++The FIFO holds eight beats behind the output register. A record is queued only when the FIFO
++holds at most six beats in the cycle in which the record arrives, and a beat that leaves the
++FIFO in that same cycle does not count. A record taken in cycle t of ``clk_core`` appears on
++``meas_data`` in cycle t + 2 when the FIFO is empty and the stream idle.
++
++While ``meas_ready`` stays low, the FIFO only fills once a beat stands in the output
++register. Counted from the first record none of whose beats has left, four records are kept
++and the fifth is dropped. There are two cases, and they differ by one cycle:
++
++- The stream was idle, so beat 0 of the first record moves into the output register and
++  waits. The FIFO holds 1, 3, 5 and 7 beats after the first four records. The sink keeps the
++  fifth if ``meas_ready`` is high in the cycle before it arrives.
++- The sink took beat 0 of a record and then lowered ``meas_ready``, so its beat 1 waits in the
++  output register with the FIFO empty. Four more records fill all eight places. The sink
++  keeps the fifth only if ``meas_ready`` is high two cycles before it arrives, because the
++  first beat that it takes frees a place one cycle too late.
++
++So a sink that lowers ``meas_ready`` loses nothing if it raises it again at least two cycles
++before the fifth record arrives, counting from the first record none of whose beats has left.
++Raised one cycle later, it keeps the fifth record only in the first case.
  
- While ``CONTROL`` stream enable is clear, new records are dropped and counted in the same
- way. Records already in the FIFO are still sent.
-@@ -865,3 +912,16 @@ Where requests meet
+ While ``CONTROL`` stream enable is clear, new records are discarded without a count and
+ without a sequence number, so ``DROPS`` and ``SEQ`` stay as they are and the receiver sees no
+@@ -868,3 +927,16 @@ Where requests meet
       - Performed in order. The read returns the written value if the write was taken.
     * - A counter read while it changes
       - Returns the old or the new value.
@@ -153,7 +165,7 @@ index e046110..0517895 100644
 +     - Performed in order. A read before the clear returns the old count, one after it
 +       returns 0 or what came after the clear.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 2cdb4f1..a60fb40 100644
+index 2cdb4f1..10fdbe0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -110,7 +110,7 @@ R12).
@@ -165,7 +177,7 @@ index 2cdb4f1..a60fb40 100644
       - 1,400
     * - wrappers
       - all
-@@ -968,6 +968,15 @@ transfer into a gated unit has its ready qualified by the unit's own enable, and
+@@ -968,6 +968,17 @@ transfer into a gated unit has its ready qualified by the unit's own enable, and
  without a handshake (sample broadcast, state loads) are sent only while the scheduler holds
  the receiving region's request, raised at least two cycles before the first of them.
  
@@ -173,8 +185,10 @@ index 2cdb4f1..a60fb40 100644
 +map revisions"), ``g_sched`` and ``g_meas`` also open whenever ``g_regs`` has a request. A
 +write to ``STATUS``, ``DROPS``, ``PASS_MAX``, ``SWAP_MAX`` or ``WAIT_MAX`` is a one-cycle clear
 +pulse from the register file in the cycle in which it performs the write, one cycle after it
-+took the request. The maxima and the drop count sit behind those two gates, and their
-+request must be up a cycle before the pulse, which the command queue's valid already is.
++took the request. The maxima and the drop count sit behind those two gates. A request raised
++in cycle t gives the gated clock's first edge at the end of cycle t + 1, which is the edge
++that takes the pulse, so one cycle of request ahead of the pulse is enough here, and the
++command queue's valid is up in the cycle in which the register file takes the request.
 +The overrun count is on the ungated clock. Releases 1.0 and 1.1 (revision 1) have neither
 +the pulses nor the shared requests.
 +

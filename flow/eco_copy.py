@@ -3,7 +3,8 @@
 
 The copy is laid anew only when the checkout's tracked files or the patch change in content, so
 that the copy's own flow keeps its synthesis across a new checkout. The design file is the copy's
-design.json with every path prefixed, for the sign-off command, which reads paths from the root.
+design.json with the paths of its sources, bench, specification and model prefixed, for the sign-off
+command, which reads paths from the root.
 """
 
 import argparse
@@ -37,10 +38,8 @@ def prefixed(design, prefix):
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = join(design[key])
-    flow = design.get("flow")
-    if flow:
-        flow["config"] = join(flow["config"])
-        flow["sdc"] = [join(path) for path in flow["sdc"]]
+    # The flow's configuration and constraints stay the checkout's: the patch leaves them alone, and
+    # the sign-off configuration's modes name them from the root.
     return design
 
 

@@ -14,5 +14,12 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS)} {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
 }
+# A window of the die, in microns, and instances to highlight (a name pattern), for a change's picture
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit

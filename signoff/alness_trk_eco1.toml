@@ -100,3 +100,33 @@ extra_rules = false
 start = "build/flow/results/ihp-sg13g2/alness_trk/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "an all-layer functional ECO: new gates in free sites beside the registers that they feed, and only their nets routed again"
+
+# Register map revision 2: a clear wins over an event in the same cycle. With the drop winning
+# instead, the bench's statistics run must fail where it finds the meeting of a clear and a drop.
+[[fault]]
+name = "eco1_drop_wins_over_clear"
+patch = "tests/cases/faults/eco1_drop_wins_over_clear.patch"
+fails = "bench:run/test=statistics"
+
+# The change's own size: 115 gates (76 at D inputs, 29 of decode, 10 buffers) and ten more for
+# repair, none released moved, resized or removed, and at most one and a half times the 210 nets
+# whose pins the edit changes routed again (runs/r21_eco1_register_map_rev2.rst)
+[[goal]]
+figure = "cells_added"
+max = 125
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 315
