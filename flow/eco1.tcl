@@ -63,7 +63,10 @@ proc pin_net {inst pin} {
   return $net
 }
 
+# A net named after the cell that drives it. A net that shares its driver's name breaks the netlist
+# that the sign-off command writes (Yosys: a cell and a signal of one name) and its SPEF.
 proc new_net {name} {
+  set name ${name}_out
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
     error "net $name exists already"
@@ -115,7 +118,7 @@ proc splice_d {flop master name data_pin side_pins} {
     error "[$flop getName]/D has no net"
   }
   $dterm disconnect
-  set net [new_net ${name}_d]
+  set net [new_net $name]
   $dterm connect $net
   set output [expr {[string match *nor* $master] ? "Y" : "X"}]
   return [new_cell $master $name [list $data_pin $old {*}$side_pins $output $net] [$flop getLocation]]
@@ -142,7 +145,7 @@ foreach flop $addr bit [lsearch -all $addr *] {
 set ::addr_n {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set net [new_net eco1_addr_n$bit]
-  new_cell sg13g2_inv_1 eco1_addr_inv$bit [list A [lindex $::addr_q $bit] Y $net] $decode_at
+  new_cell sg13g2_inv_1 eco1_addr_n$bit [list A [lindex $::addr_q $bit] Y $net] $decode_at
   lappend ::addr_n $net
 }
 
