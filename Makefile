@@ -95,7 +95,7 @@ REGION_SDC ?= $(ECO_RESULTS)/6_final.sdc
 REGION_SPEF ?= $(ECO_RESULTS)/6_final.spef
 REGION_SLOW_SPEF ?= $(REGION_WORK)/parasitics/alness_trk_slow.spef
 .PHONY: region-report region-report-bad
-region-report: $(if $(filter $(ECO_DB),$(REGION_DB)),eco)
+region-report: $(if $(SIGNOFF_BUILT),,$(if $(filter $(ECO_DB),$(REGION_DB)),eco))
 	mkdir -p $(REGION_WORK) && rm -f $(REGION_WORK)/clock_report.txt $(REGION_WORK)/region_report.txt
 	$(if $(filter $(REGION_WORK)/parasitics/%,$(REGION_SLOW_SPEF)),-rm -rf $(REGION_WORK)/parasitics && \
 	  $(MAKE) --no-print-directory views-spef VIEWS_DB=$(REGION_DB) VIEWS_DIR=$(REGION_WORK)/parasitics)
@@ -131,7 +131,7 @@ flow-checks-bad: global-place
 	  echo "flow checks accepted constraints that match nothing"; exit 1; \
 	else echo "flow checks rejected the bad constraints, as expected"; fi
 
-check-floorplan: global-place
+check-floorplan: $(if $(SIGNOFF_BUILT),,global-place)
 	$(OPENROAD) -python $(ROOT)/flow/check_floorplan.py \
 	  --config $(ROOT)/flow/config.mk --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb --placed $(PLACED)
 
@@ -248,7 +248,7 @@ scan-shift: $(if $(filter $(PLACED),$(SCAN_DB)),global-place)
 
 # The same shift through the routed layout's netlist, with its hold buffers and repairs
 .PHONY: scan-shift-final
-scan-shift-final: eco
+scan-shift-final: $(if $(SIGNOFF_BUILT),,eco)
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO_RESULTS)/6_final.odb SCAN_WORK=$(ROOT)/build/scan_shift_final
 
 # The simulation must fail on a netlist with the scan-data pins of two flops swapped
@@ -388,30 +388,38 @@ views-check-bad:
 # Sign-off of both configurations from a clean checkout: the released design (the flow to its ECO's
 # GDS) and the functional ECO on it. Each sign-off command run (with --record, which writes its
 # rows of runs/signoff.csv under a lock) starts as soon as its layout is built, and the two run
-# side by side while the project's own checks and the views read the same databases. Every step
-# runs even when one before it failed, and the run then fails at the end with a list of what
-# failed. The commands' output goes to build/signoff_run.log and build/signoff_run_eco1.log.
+# side by side while the project's own checks and the views read the same databases, the
+# released design's in the background (build/signoff_checks.log). The checks start once both
+# layouts are built and are told so (SIGNOFF_BUILT), because the flow's final stage remakes its
+# merged GDS at every call, and two such calls at once would write the same file. Every step runs even when one
+# before it failed, and the run then fails at the end with a list of what failed. The commands'
+# output goes to build/signoff_run.log and build/signoff_run_eco1.log.
 SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final region-report views views-check
 SIGNOFF_ECO1_CHECKS = check-floorplan-eco1 fourstate-eco1 scan-shift-eco1 region-report-eco1 eco1-views eco1-views-check
 SIGNOFF_CORES ?= 6
 SIGNOFF_LOG = $(ROOT)/build/signoff_run.log
 SIGNOFF_ECO1_LOG = $(ROOT)/build/signoff_run_eco1.log
+SIGNOFF_FAILED = $(ROOT)/build/signoff_failed.txt
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory eco || failed=" eco"; \
+	@rm -f $(SIGNOFF_FAILED); \
+	$(MAKE) --no-print-directory eco || echo eco >> $(SIGNOFF_FAILED); \
 	echo "sign-off command of the released design started; its output goes to $(SIGNOFF_LOG)"; \
 	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory eco1 || failed="$$failed eco1"; \
+	$(MAKE) --no-print-directory eco1 || echo eco1 >> $(SIGNOFF_FAILED); \
 	echo "sign-off command of the ECO started; its output goes to $(SIGNOFF_ECO1_LOG)"; \
 	$(MAKE) --no-print-directory signoff-run-eco1 > $(SIGNOFF_ECO1_LOG) 2>&1 & signoff_eco1_pid=$$!; \
-	for target in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO1_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_BUILT=1 || echo $$target >> $(SIGNOFF_FAILED); \
+	done > $(ROOT)/build/signoff_checks.log 2>&1 & checks_pid=$$!; \
+	for target in $(SIGNOFF_ECO1_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target SIGNOFF_BUILT=1 || echo $$target >> $(SIGNOFF_FAILED); \
 	done; \
-	wait $$signoff_pid || failed="$$failed signoff-run"; \
-	wait $$signoff_eco1_pid || failed="$$failed signoff-run-eco1"; \
+	wait $$checks_pid; \
+	wait $$signoff_pid || echo signoff-run >> $(SIGNOFF_FAILED); \
+	wait $$signoff_eco1_pid || echo signoff-run-eco1 >> $(SIGNOFF_FAILED); \
 	tail -40 $(SIGNOFF_LOG); \
 	tail -40 $(SIGNOFF_ECO1_LOG); \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "make signoff passed"
 
 # Supply sources for the drop analysis, where the chip's TopMetal2 straps cross ours. The grid is
@@ -464,7 +472,7 @@ eco1: eco eco1-synth
 
 # Hand-off views of the ECO's layout, read back as the release's are
 ECO1_VIEWS = $(ECO1_WORK)/views
-eco1-views: eco1
+eco1-views: $(if $(SIGNOFF_BUILT),,eco1)
 	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO1_DB) VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds VIEWS_DIR=$(ECO1_VIEWS)
 
 eco1-views-check:
@@ -474,17 +482,17 @@ eco1-views-check:
 # reset simulation of the patched RTL, the scan shift through every chain and the region report,
 # whose power part replays the patched bench's workload
 .PHONY: check-floorplan-eco1 fourstate-eco1 scan-shift-eco1 region-report-eco1 picture-eco1
-check-floorplan-eco1: eco1
+check-floorplan-eco1: $(if $(SIGNOFF_BUILT),,eco1)
 	$(OPENROAD) -python $(ROOT)/flow/check_floorplan.py \
 	  --config $(ROOT)/flow/config.mk --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb --placed $(ECO1_DB)
 
 fourstate-eco1: eco1-src
 	$(MAKE) --no-print-directory -C $(ECO1_SRC) fourstate FOURSTATE_WORK=$(ECO1_WORK)/fourstate
 
-scan-shift-eco1: eco1
+scan-shift-eco1: $(if $(SIGNOFF_BUILT),,eco1)
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(ECO1_DB) SCAN_WORK=$(ECO1_WORK)/scan_shift
 
-region-report-eco1: eco1
+region-report-eco1: $(if $(SIGNOFF_BUILT),,eco1)
 	$(MAKE) --no-print-directory region-report REGION_DB=$(ECO1_DB) REGION_SDC=$(ECO1_RESULTS)/6_final.sdc \
 	  REGION_SPEF=$(ECO1_RESULTS)/6_final.spef REGION_WORK=$(ECO1_WORK)/region_report POWER_CHECKOUT=$(ECO1_SRC)
 

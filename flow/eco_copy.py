@@ -84,7 +84,10 @@ def main():
     prefix = os.path.relpath(args.out.absolute(), root)
     if prefix.startswith(".."):
         sys.exit(f"the copy {args.out} must lie inside the checkout {root}")
-    args.design.write_text(json.dumps(prefixed(design, prefix), indent=2) + "\n")
+    # Written only when it changes, since a sign-off run may be reading it
+    text = json.dumps(prefixed(design, prefix), indent=2) + "\n"
+    if not args.design.is_file() or args.design.read_text() != text:
+        args.design.write_text(text)
 
 
 if __name__ == "__main__":
