@@ -15,6 +15,14 @@ macros, keep-out and power grid are all fixed by the end of placement and the EC
 them. Coordinates are in microns from the block's south-west corner. The figures of r20 in this
 document were printed by ``make integration-figures`` from r20's build.
 
+Release 1.2 (run r21) is a functional ECO on r20's routed database: register map revision 2,
+with new gates in free sites and only their nets routed again. Its ports, pins, outline,
+placement, macros, power grid and clock tree are those of r20, which the sign-off command's
+frozen check holds, so every position and pin figure below is also release 1.2's. ``make
+eco1-views`` writes its views into ``build/eco1/views/`` from
+``build/flow/results/ihp-sg13g2/alness_trk/eco1/6_final.odb``, and ``make eco1-views-check``
+reads them back as for the release.
+
 Pins
 ====
 

@@ -231,3 +231,19 @@ checks, the lock and the new faults check among them: a copy without the generat
 fails the bench's wipe run on the assertion. The region report first failed because it
 compared its two inputs' database paths as text, and ``build/`` was a link. It now compares
 the files, and passed on the same database.
+
+r21
+---
+
+Register map revision 2 came as a late functional change to release 1.1, made as an ECO so
+that the released RTL and scripts still rebuild r20 (``r21_eco1_register_map_rev2.rst``). The
+patch in ``eco/`` changes four RTL files, the interface and the specification, and the bench,
+and ``make eco1`` synthesizes the patched copy as the reference for the equivalence check.
+``flow/eco1.tcl`` then adds 115 gates to r20's routed database beside the registers that
+they feed, moves no released cell and routes only the 210 nets whose pins changed. The
+scheduler's and the measurement output's gates open for every register request, so the clear
+pulse needs no new register or gate. A review of the change found the bench unchanged, two
+statements of the interface that the RTL had never matched (the record FIFO's bound and the
+records of a disabled stream) and two wordings, rows E1 to E5 of the review table. The
+documents were corrected and the patched bench tests them.
+
