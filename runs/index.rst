@@ -207,3 +207,13 @@ what each decided, in `narrative.rst`.
      - 0 router violations in the ECO and at sign-off; DRC 0
      - synthesized database identical to r19's; worst capacitance 277.1 fF; 60.21 mW on the workload; IR drop 0.043%; clk_core insertion 2.176 to 2.573 ns
      - `r20_bit_sync_assertion.rst`
+   * - r21
+     - functional ECO 1 (register map revision 2) on r20's routed ECO database: 115 new gates in free sites, no released cell moved, resized or removed, 210 nets with changed pins routed again (296 rerouted in all), then the sign-off command's full run of ``signoff/alness_trk_eco1.toml`` with --record
+     - +0.0345 at sign-off (r20 +0.0369)
+     - 0.000 at sign-off
+     - +0.053 (fast) at sign-off
+     - 0 (incremental routes of the changed nets)
+     - 0 router violations in the ECO and at sign-off; DRC and LVS clean; SIGNOFF PASS, 31 checks
+     - equivalence with the patched RTL's synthesis 6 of 6; frozen: ports, pins, pin order, outline, placement and clock tree unchanged
+     - `r21_eco1_register_map_rev2.rst`
+

@@ -132,3 +132,87 @@ the goal for rerouted nets is one and a half times the edit's, 315.
    * - kept: ports, pins, pin order, outline, placement, clock tree
      - no change
      - 0 changes each
+
+Sign-off
+--------
+
+The bench for revision 2 is the run ``statistics`` in the patch (design review row E1). It
+finds each clear's meeting with its event at the ports and checks that the clear wins::
+
+    MEETING STATUS: offset 2 (ring edge 5018 held back 2 clk_core periods) is the last whose read returns 0, the read one period later returns 1
+    STATUS: clear at offset 2, 0 from the meeting, leaves 0
+    STATUS: clear at offset 1, -1 from the meeting, leaves 1
+    MEETING DROPS: offset 10 (ring edge 10828 held back 10 clk_core periods) is the last whose read returns 0, the read one period later returns 1
+    DROPS: clear at offset 10, 0 from the meeting, leaves 0
+    beat 1 of record 0 waiting, ready up from edge 66120, record 5 arriving at edge 66122: it       fits, DROPS 0
+    beat 1 of record 0 waiting, ready up from edge 66121, record 5 arriving at edge 66122: it is dropped, DROPS 1
+
+The meetings of ``PASS_MAX``, ``SWAP_MAX`` and ``WAIT_MAX`` are at offsets 6, 22 and 16. A
+clear one period after the meeting was tried for the three maxima only. The run was first
+written against the interface as it stood and failed three checks, the record FIFO's bound
+and the count of records of a disabled stream, where the RTL was right and the text was not
+(rows E2 and E3). The interface was corrected and the run follows it.
+
+``signoff run signoff/alness_trk_eco1.toml -j 8 --record`` from this workspace, with the
+patch of the commit that added ``runs/signoff.csv``'s ``alness_trk_eco1`` rows::
+
+    PASS  frozen       6 of 6 items passed, 397 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  bench        17 of 17 items passed, 451 s
+    PASS  slack        39 of 39 items passed, 478 s
+    PASS  coverage     3 of 3 items passed, 725 s
+    PASS  power        5 of 5 items passed, 874 s
+    PASS  routing      6 of 6 items passed, 932 s
+    PASS  lvs          12 of 12 items passed, 1189 s
+    PASS  ir           2 of 2 items passed, 1484 s
+    PASS  drc          3 of 3 items passed, 1500 s
+    PASS  mutants      2 of 2 items passed, 1587 s
+    PASS  rtl          7 of 7 items passed, 1692 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS alness_trk_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+The faults check applied ``tests/cases/faults/eco1_drop_wins_over_clear.patch`` to a copy,
+and the statistics run failed on it: "DROPS reads 1 after a clear at offset 10, where the
+meeting is offset 10 and the clear must win". Coverage is 98.394% of lines and 96.947% of
+branches, and mutants 28 of 30 and 16 of 20. Six survive: 4 (``trk_wipe.sv:89``, new to this
+draw, no test yet), 19, 95, 97, 104 and 106. r20's survivor 15, the FIFO one beat shallower,
+is caught by the FIFO trials. The release configuration ran in full from the same workspace
+earlier that session, without --record: SIGNOFF PASS, 31 checks, its record check 22 of 22 within 2%
+of r20's figures (setup +0.0369 ns, hold +0.0526 ns, 60.209 mW).
+
+.. list-table:: Before and after, sign-off command
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r20
+     - r21
+   * - Setup, slow, func
+     - +0.0369 ns
+     - +0.0345 ns
+   * - Hold, fast
+     - +0.0526 ns
+     - +0.0526 ns
+   * - Synthesized cells
+     - 72,782
+     - 73,059 (patched RTL)
+   * - Placed cells
+     - 100,086
+     - 100,203
+   * - IR drop, VDD
+     - 0.043%
+     - 0.043%
+   * - Worst capacitance
+     - 277.1 fF
+     - 277.1 fF
+
+The project's checks on r21: ``make check-floorplan-eco1`` (52.0%, 1.50:1, keep-out 12.00%,
+43 chains), ``make fourstate-eco1`` (FOURSTATE PASS), ``make scan-shift-eco1`` (43 chains,
+SCAN PASS) and ``make eco1-views-check`` (10 of 10) passed. ``make region-report-eco1`` gave
+``clk_core`` insertion 2.178 to 2.576 ns, skew 0.397 ns, 97.0% of flops gated and gate enables
+met by 5.535 ns or more. Its idle power replay of the patched workload had not ended when this
+record was written, so r21's idle ratio is not measured.
+
+Not done: the clean-checkout ``make signoff`` of both configurations, the release runs and the
+tag ``v1.2``; the kit's extra DRC rules and density on r21's GDS.
+

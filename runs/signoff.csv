@@ -19,3 +19,23 @@ alness_trk,setup_slack_ns,0.036919
 alness_trk,synth_cells,72782
 alness_trk,timed_endpoints,50375
 alness_trk,wire_length_um,5.22649e+06
+alness_trk_eco1,bench_block_wait_cycles,5370
+alness_trk_eco1,bench_idle_end_ns,5.50051e+06
+alness_trk_eco1,bench_idle_start_ns,5.25052e+06
+alness_trk_eco1,bench_load_end_ns,4.75052e+06
+alness_trk_eco1,bench_load_start_ns,500581
+alness_trk_eco1,bench_pass_cycles,2056
+alness_trk_eco1,bench_swap_cycles,11
+alness_trk_eco1,cell_area_um2,1.56674e+06
+alness_trk_eco1,core_area_um2,4.55524e+06
+alness_trk_eco1,die_area_um2,4.59517e+06
+alness_trk_eco1,excepted_endpoints,4152
+alness_trk_eco1,exceptions,14
+alness_trk_eco1,hold_slack_ns,0.052559
+alness_trk_eco1,max_delays_ns,8
+alness_trk_eco1,period_ns,8.333
+alness_trk_eco1,power_mw,60.2452
+alness_trk_eco1,setup_slack_ns,0.034525
+alness_trk_eco1,synth_cells,73059
+alness_trk_eco1,timed_endpoints,50376
+alness_trk_eco1,wire_length_um,5.23592e+06
