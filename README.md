@@ -136,7 +136,8 @@ the flow through global placement with its checks (an unconstrained endpoint, a 
 that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and
 scan target check and its bad input, `signoff run --early` on the placed database, the
 four-state and scan shift simulations with their bad inputs, and the open-net check's bad
-input. CI's time with the ECO's bench, coverage and mutants added has not been measured yet; at 79f386b, without them, `.ci/run` took 6 min 4 s from a clean clone.
+input. With the ECO's bench, coverage and mutants added, CI passed in 541 s on aa3d6a0 (its own
+clean checkout, as CI reports it).
 
 `make signoff` builds both configurations and signs them off: the released design to its
 ECO's GDS (`make final`, `make eco`), then the functional ECO on it (`make eco1`). Each
