@@ -175,7 +175,17 @@ The faults check applied ``tests/cases/faults/eco1_drop_wins_over_clear.patch`` 
 and the statistics run failed on it: "DROPS reads 1 after a clear at offset 10, where the
 meeting is offset 10 and the clear must win". Coverage is 98.394% of lines and 96.947% of
 branches, and mutants 28 of 30 and 16 of 20. Six survive: 4 (``trk_wipe.sv:89``, new to this
-draw, no test yet), 19, 95, 97, 104 and 106. r20's survivor 15, the FIFO one beat shallower,
+draw), 19, 95, 97, 104 and 106. Mutant 4 loads the wipe unit's copy of the dump's first flag,
+channel, generation and code period in every cycle, not only in ``IDLE``. The RTL was read for
+it, and no bench run was written: the wipe unit leaves ``IDLE`` only on ``in_valid``, which
+the bit synchronizer raises in its ``OUTPUT`` state with ``out_data`` wired to the dump
+arbiter's copy; the arbiter loads that copy only while it holds no grant, and drops the grant
+only on the handshake that the bit synchronizer makes in the cycle in which the wipe unit takes
+the dump in ``HANDOFF`` or ``DROP``. So the input holds while the wipe unit is out of
+``IDLE``, and the extra loads take the same value. After a core reset the unit passes
+``WAKE`` and ``CLEAR``, where the copy is loaded under the mutant but the memory address is
+the clear counter, and ``IDLE`` loads the copy again before ``READ`` uses it. This argument is not a proof, and the mutant stays listed as a
+survivor. r20's survivor 15, the FIFO one beat shallower,
 is caught by the FIFO trials. The release configuration ran in full from the same workspace
 earlier that session, without --record: SIGNOFF PASS, 31 checks, its record check 22 of 22 within 2%
 of r20's figures (setup +0.0369 ns, hold +0.0526 ns, 60.209 mW).
@@ -210,9 +220,61 @@ The project's checks on r21: ``make check-floorplan-eco1`` (52.0%, 1.50:1, keep-
 43 chains), ``make fourstate-eco1`` (FOURSTATE PASS), ``make scan-shift-eco1`` (43 chains,
 SCAN PASS) and ``make eco1-views-check`` (10 of 10) passed. ``make region-report-eco1`` gave
 ``clk_core`` insertion 2.178 to 2.576 ns, skew 0.397 ns, 97.0% of flops gated and gate enables
-met by 5.535 ns or more. Its idle power replay of the patched workload had not ended when this
-record was written, so r21's idle ratio is not measured.
+met by 5.535 ns or more. Its idle power replay of the patched workload had not ended in the
+session of the record run. ``make region-report-eco1 SIGNOFF_BUILT=1`` ran again in full on the
+same database the next session (105 min beside other runs) and passed (REGION REPORT PASS, 0
+failures)::
+
+    full window, load_start_ns 500581 ns to load_end_ns 4750524 ns (17.0 blocks): every channel active (36 channels in 3 lanes)
+      annotated 321817 of 321817 pins (100.0%), standard cells 69.4634 mW, macros 0.0768 mW
+    idle window, idle_start_ns 5250517 ns to idle_end_ns 5500514 ns (1.0 blocks): run set and no channel active, samples still captured
+      annotated 321817 of 321817 pins (100.0%), standard cells 7.7802 mW, macros 0.0266 mW
+    idle ratio of the standard cells: 11.20% (at most 15%)
+
+r20 read 10.97% (7.62 of 69.46 mW). Revision 2 also opens ``g_sched`` and ``g_meas`` on each
+register request; whether that is where the 0.16 mW more in the idle window comes from was not
+traced.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules ran once on r21's GDS, by ``signoff run signoff/alness_trk_eco1.toml
+--only drc -j 3`` in a scratch copy of fb07996 whose configuration sets ``extra_rules =
+true``, on the same build. It passed in 121 min 32 s, beside other runs::
+
+    PASS  drc          3 of 3 items passed, 7288 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Density was not checked, and fails on the unfilled block as on r20's.
+
+Antenna probe
+-------------
+
+The kit's antenna deck, as the sign-off command runs it, credits a gate with every diffusion
+on its net, even one that only a higher metal joins. A stricter reading credits a diffusion
+only once the metal up to the layer being judged joins it. A scratch copy of the kit's deck
+changed that way (three substitutions, not kept in the project) ran in KLayout on r21's and on
+r20's GDS, 33 min each. Both show the same two gate inputs and nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Gate input
+     - Ratio from
+     - Cumulative ratio (limit 200)
+   * - ``u_scheduler.u_state_ram.rdata[4]`` D, from the state SRAM's output
+     - Metal3
+     - 200.38
+   * - ``sram_pin_buffer44497`` A (net40892, driven by ``place40935``)
+     - Metal4
+     - 200.48
+
+Both are released cells and wires, which the ECO does not touch. They are 0.2% over the limit
+and were not repaired: a diode on either net means moving released wires. The figures are
+written down for the chip's antenna review.
 
 Not done: the clean-checkout ``make signoff`` of both configurations, the release runs and the
-tag ``v1.2``; the kit's extra DRC rules and density on r21's GDS.
+tag ``v1.2`` (see ``release_1_2.rst``).
 

@@ -44,7 +44,7 @@ been made yet, so release 1.2 is not released.
 | `clk_core` insertion and skew | at most 2.7 ns, 0.6 ns | 2.176 to 2.573 ns, 0.397 ns | 2.178 to 2.576 ns, 0.397 ns (region report) |
 | `clk_core` flops behind a regional gate | at least 90% | 97.0%, every macro clock pin | 97.0% (10,348 of 10,672), every macro clock pin |
 | Gate enable setup | met | +5.385 ns or more | +5.535 ns or more (`g_bsync`) |
-| Idle standard-cell power | at most 15% of full load | 10.97% (7.62 of 69.46 mW) | not yet measured (the replay of the patched workload had not ended) |
+| Idle standard-cell power | at most 15% of full load | 10.97% (7.62 of 69.46 mW) | 11.20% (7.78 of 69.46 mW) |
 | Static IR drop | at most 3% per rail | 0.043% (0.516 mV) | passes (0.043% (0.516 mV)) |
 | Routing, DRC and LVS | clean | 0 overflow, 0 violations, DRC and LVS clean | 0 router violations, DRC and LVS clean |
 | Frozen figures (r21 goals) | added at most 125, removed, resized, moved 0, nets at most 315 | none | 115 added, 0 removed, resized or moved, 296 nets; ports, pins, outline, placement and clock tree unchanged |
@@ -80,23 +80,26 @@ noted.
 
 ### Open
 
-- **Idle power ratio of r21.** `make region-report-eco1` measured the clock part (above), but
-  its replay of the patched workload for the idle ratio had not ended when this was written.
 - **Release 1.2.** Not made: `make signoff` of both configurations from a clean checkout,
   `signoff run --release` on each and the tag `v1.2`. r21's sign-off and checks ran once each
   from this workspace, at the commits named in `runs/r21_eco1_register_map_rev2.rst`.
 - **Mutants without a test.** In r21's run six survive (the command numbers them anew):
   4 (`trk_wipe.sv:89`), 19 (`req_nav` stuck at 1), and 95, 97, 104 and 106 in control, the
-  last five argued in e6e3164 and 6055408 as showing at no port. Mutant 4 is new to this
-  draw and has no test yet. The bars pass.
+  last five argued in e6e3164 and 6055408 as showing at no port. Mutant 4, new to this
+  draw, is argued in `runs/r21_eco1_register_map_rev2.rst` as showing at no port (no proof).
+  The bars pass.
 - **Idle power at 48 channels.** The full-load window carries the workload's 36 channels
   (three lanes), not the requirement's 48.
 - **Power grid.** The core has no Metal5 straps (pdngen could not join them between the
   macros, PDN-0179). Metal5 is used over the flat macros and TopMetal1 covers the core.
+- **Antennas, stricter reading.** A stricter copy of the kit's antenna deck, which credits a
+  diffusion only once the metal up to the judged layer joins it, shows two released gate inputs
+  at ratios 200.38 and 200.48 of 200 on both r20 and r21 (`runs/r21_eco1_register_map_rev2.rst`).
+  The kit's deck, as sign-off runs it, passes. Not repaired.
 - **Faults in CI.** CI does not run the faults check, since it copies the build while CI's
   flow writes into it. `make signoff` and the release runs do.
 - **DRC scope and fill.** Sign-off leaves out the kit's extra rules. They passed once on
-  r20's GDS (862 rules, 105 min) and were not run on r21. The block has no fill, and the
+  r20's GDS (862 rules, 105 min) and once on r21's (121 min). The block has no fill, and the
   kit's density rules fail 14 minimums on r20's GDS; the figures for the chip's fill are in
   `doc/integration.rst`.
 
