@@ -247,3 +247,14 @@ statements of the interface that the RTL had never matched (the record FIFO's bo
 records of a disabled stream) and two wordings, rows E1 to E5 of the review table. The
 documents were corrected and the patched bench tests them.
 
+
+Release 1.2
+-----------
+
+A fresh clone of fb07996 with an empty build ran ``make signoff``: it rebuilt r20 from
+synthesis, ran the timing ECO and ECO 1, and signed off both configurations with their
+project checks in 3 h 56 min, repeating every committed figure of both. Both release runs
+then passed on that build, and the checkout was tagged ``v1.2`` (``release_1_2.rst``). In the
+same session r21's idle ratio was measured at 11.20%, the kit's extra DRC rules passed on
+r21's GDS, and a stricter antenna reading found two released gate inputs 0.2% over the
+limit on both layouts.

@@ -22,10 +22,10 @@ Two configurations are signed off. Release 1.1 (`signoff/alness_trk.toml`) is r2
 layout of the frozen RTL after its timing ECO. Release 1.2 (`signoff/alness_trk_eco1.toml`)
 is r21, a functional ECO on r20's routed database that brings register map revision 2:
 `ID[15:8]` reads 0x02, and a write clears the overrun and drop counts and the three pass
-maxima. r21 was signed off by the sign-off command's full run of its own configuration (SIGNOFF
-PASS, 31 checks, faults included), and its project checks passed, each run once from this workspace's build. The
-clean-checkout `make signoff` of both configurations, the release runs and tag `v1.2` have not
-been made yet, so release 1.2 is not released.
+maxima. Release 1.2 is tagged `v1.2`: from a clean checkout of fb07996 with an empty build,
+`make signoff` rebuilt and signed off both configurations figure for figure and passed, and
+`signoff run --release` passed on each (SIGNOFF PASS, 31 and 32 checks;
+`runs/release_1_2.rst`).
 
 | Target | Limit | Release 1.1, r20 | Release 1.2, r21 (ECO 1) |
 |---|---|---|---|
@@ -50,7 +50,7 @@ been made yet, so release 1.2 is not released.
 | Frozen figures (r21 goals) | added at most 125, removed, resized, moved 0, nets at most 315 | none | 115 added, 0 removed, resized or moved, 296 nets; ports, pins, outline, placement and clock tree unchanged |
 
 The release 1.1 figures are from r20's sign-off run at 10cc63e (`runs/r20_bit_sync_assertion.rst`)
-and its region report after a7aca90. The release 1.2 figures are from r21's full sign-off run with `--record` at the commit that added `runs/signoff.csv`'s `alness_trk_eco1` rows, and from `make region-report-eco1`, `make scan-shift-eco1`, `make check-floorplan-eco1`, `make fourstate-eco1` and `make eco1-views-check` on the same build (`runs/r21_eco1_register_map_rev2.rst`). The
+and its region report after a7aca90. The release 1.2 figures are from r21's full sign-off run with `--record` at the commit that added `runs/signoff.csv`'s `alness_trk_eco1` rows, and from `make region-report-eco1`, `make scan-shift-eco1`, `make check-floorplan-eco1`, `make fourstate-eco1` and `make eco1-views-check` on the same build (`runs/r21_eco1_register_map_rev2.rst`; r21's idle ratio from its region report run in full the next session). The clean-checkout `make signoff` and the release runs at fb07996 repeated both columns figure for figure (`runs/release_1_2.rst`). The
 idle ratio is measured with the workload's 36 channels. The figures of both read the slow
 corner with the constraints' 5% derate and the sign-off capacitance scaling of x1.12 unless
 noted.
@@ -62,6 +62,8 @@ noted.
   runs both.
 - Release 1.1: SIGNOFF PASS on r20, and its project checks (floorplan, four-state reset,
   scan shift through 43 chains, region report, views read back).
+- Release 1.2, tagged `v1.2`: clean-checkout `make signoff` of both configurations passed
+  (3 h 56 min), and `signoff run --release` passed on each (`runs/release_1_2.rst`).
 - Register map revision 2 as a functional ECO (`eco/`, `flow/eco1.tcl`, `make eco1`). The
   released RTL and scripts are unchanged and `make` still rebuilds r20. The script adds 115
   gates in free sites beside the registers that they feed, moves, resizes and removes no
@@ -80,9 +82,8 @@ noted.
 
 ### Open
 
-- **Release 1.2.** Not made: `make signoff` of both configurations from a clean checkout,
-  `signoff run --release` on each and the tag `v1.2`. r21's sign-off and checks ran once each
-  from this workspace, at the commits named in `runs/r21_eco1_register_map_rev2.rst`.
+- **Bench gap.** A clear one period after its meeting is tried only for the three maxima,
+  not for `STATUS` and `DROPS`.
 - **Mutants without a test.** In r21's run six survive (the command numbers them anew):
   4 (`trk_wipe.sv:89`), 19 (`req_nav` stuck at 1), and 95, 97, 104 and 106 in control, the
   last five argued in e6e3164 and 6055408 as showing at no port. Mutant 4, new to this
@@ -115,8 +116,14 @@ east half, so spare clusters of four NAND2, four NOR2, two inverters and one buf
 
 ## Releases
 
-Release 1.2 (register map revision 2, r21) is not released: its sign-off passed once, and the
-clean-checkout `make signoff`, the release runs and the tag are still to be made.
+Release 1.2 is tagged `v1.2` (`runs/release_1_2.rst`): register map revision 2, r21, built
+by `make signoff` from a clean checkout of fb07996 with an empty build (3 h 56 min, both
+configurations' sign-off runs with `--record` and the project's checks of both passing, and
+`runs/signoff.csv` written again unchanged), then `signoff run signoff/alness_trk.toml
+--release` (SIGNOFF PASS, 31 checks, record 22 of 22) and `signoff run
+signoff/alness_trk_eco1.toml --release` (SIGNOFF PASS, 32 checks, frozen, goals, faults and
+record included) on that build. The tag is on the commit that adds that record, which differs
+from fb07996 only in `runs/` and this file. Open at release 1.2: the list above.
 
 Release 1.1 is tagged `v1.1` (`runs/release_1_1.rst`): r20 at 10cc63e, `signoff run
 signoff/alness_trk.toml --release`, SIGNOFF PASS with 31 checks. Release 1.0 (`v1.0`,
@@ -155,7 +162,8 @@ with a list of what failed. The stages and checks can also be made one by one: `
 Each stage is redone when the content of its inputs changes, not their dates, since a new
 checkout dates every file anew (`flow/restart.py`, and a stamp for `make eco1`). The layout
 repeats itself exactly only at a fixed thread count, so the Makefile pins them: 8 for
-placement, 6 for the clock tree, 8 for routing, the timing ECO and ECO 1. A new build to the released ECO's layout takes about 85 min on a 15-core machine (r20's record:
-place 12 min, tree 3, route 47, ECO 23); at 6 threads throughout it took 5 h 33 min. ECO 1
-adds the copy's synthesis (2 min 16 s) and `make eco1` (26 min 54 s). Each sign-off command run
-takes about 25 to 30 minutes at 7 or 8 jobs.
+placement, 6 for the clock tree, 8 for routing, the timing ECO and ECO 1. On a 15-core machine with 47 GB, `make signoff` from a clean checkout and an empty build took
+3 h 56 min at fb07996: both layouts in 2 h 16 min (detailed routing 52 min of it), the two sign-off
+runs 26 and 34 min side by side, and the checks, the idle power replays longest
+(`runs/release_1_2.rst`). At 6 threads throughout, before the counts were pinned, it took
+5 h 33 min.
