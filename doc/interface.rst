@@ -550,9 +550,11 @@ update.
 sends the first and last sample pair of each pass. Let f(p) and l(p) be those cycles for
 pass p of a block. ``PASS_MAX`` is the largest f(p+1) - f(p) and ``SWAP_MAX`` the largest
 f(p+1) - l(p), for p = 0 to 10, over every block with passes since the core left reset.
-``WAIT_MAX`` is the largest f(0) of a block minus l(11) of the block before it, where both
-have passes. All three are measured only within a block or between consecutive blocks with
-passes, so they stay far below 65,536. For example, a pass whose first pair is in cycle 0,
+``WAIT_MAX`` is the largest f(0) of a block minus l(11) of the block before it, where the
+passes of the one follow those of the other without the engine going idle in between. All
+three are measured only within a block or between such consecutive blocks, so they stay far
+below 65,536 unless the sample clock stops between two such blocks, when ``WAIT_MAX`` keeps
+the low 16 bits of the wait. For example, a pass whose first pair is in cycle 0,
 whose last pair is in cycle 2,045 and whose successor starts in cycle 2,055 has a pass of
 2,055 cycles and a swap of 10. The limits of 2,086 and 40 cycles are in *Alness-TRK
 specification*, section "Passes".
@@ -590,8 +592,8 @@ completions of later commands.
      - the start's prefetch had already passed, or went by without it
    * - 2
      - ``RES_INVALID``
-     - operation 3, a channel of 12 x ``LANES`` or more, a chip index above 1,022, or a
-       start more than 1,024 blocks ahead
+     - operation 3, a channel of 12 x ``LANES`` or more, a start with a chip index above
+       1,022, or a start more than 1,024 blocks ahead
 
 The checks are made at the hand-over. Let d be ``CMD_BLOCK - BLOCK`` as a signed 32-bit
 number at that moment. A start with d above 1,024 is invalid. Otherwise it is late if the
@@ -610,21 +612,26 @@ Start (operation 0)
   The start's phases are those of the first sample of block ``CMD_BLOCK``. It sets the
   carrier and code phases, the chip index, both frequency words, ``CMD_CONFIG`` and
   ``CMD_NAV``, and advances the channel's generation. For an inactive channel it is written
-  into the channel's state at once, marked pending, and completes as applied. The channel
-  becomes active at its prefetch for exactly the named block, and ``ACTIVE`` shows it from
-  then on. If that prefetch goes by without it (the block completed while run was clear, or
-  was dropped by a sample reset), the start is dropped, the channel stays inactive and the
-  start completes a second time, as late. That happens at the channel's next prefetch, or
-  when the named block or a later one completes while the engine is idle with run clear,
-  whichever comes first. For an active channel (a reassignment) the start waits in the
-  command register, is applied at the channel's prefetch for the named block and completes
-  there. Records of the new generation begin with the first loop update after the channel
-  becomes active.
+  into the channel's state as soon as its code generators have been stepped to its chip
+  index (four chips a cycle), marked pending, and completes as applied. That completion can
+  come after the trigger's write response, so ``CMD_RESULT`` may show it only then. The
+  channel becomes active at its prefetch for exactly the named block, and ``ACTIVE`` shows
+  it from then on. If that prefetch goes by without it (the block completed while run was
+  clear, or was dropped by a sample reset), the start is dropped, the channel stays inactive
+  and the start completes a second time, as late. That happens at the channel's next
+  prefetch, or when the named block or a later one completes while the engine is idle with
+  run clear, whichever comes first. For an active channel (a reassignment) the start waits
+  in the command register, is applied at the channel's prefetch for the named block and
+  completes there. Records of the new generation begin with the first loop update after the
+  channel becomes active.
 
 Stop (operation 1)
-  Clears the active flag and advances the generation. For an active channel it waits for
-  the channel's next prefetch, or is applied at once while no passes run. For an inactive
-  channel it is applied at once and cancels a pending start.
+  Clears the active flag and advances the generation. For an active channel it is applied
+  at once while the engine is idle, that is, from the end of a pass 11 that no block follows
+  without a break (run clear, or a block dropped by a sample reset) until passes begin
+  again, and otherwise at the channel's next prefetch. A stop that waits is applied when the
+  engine goes idle. For an inactive channel it is applied at once and cancels a pending
+  start.
 
 Nav (operation 2)
   Replaces the nav base and valid count with ``CMD_NAV`` and changes nothing else. It is
@@ -777,7 +784,8 @@ below, provided the other domain's clock runs.
        started again.
      - Tracking goes on.
    * - Commands
-     - A waiting command waits until blocks complete again.
+     - A waiting start waits until blocks complete again, and a waiting stop is applied
+       when the engine goes idle after the cut block.
      - A waiting command is lost.
      - Requests in the command queue may or may not be performed, and their responses are
        lost. A command already handed to the scheduler is applied.
@@ -848,10 +856,11 @@ Where requests meet
      - The record is discarded. ``DROPS`` and ``SEQ`` stay as they are.
    * - Two commands in a row
      - The second trigger is nak'd while the first command holds the command register, which
-       takes a few cycles unless the first waits for a prefetch. The nak'd trigger has no
-       effect, and the retried one is handed over once the register is free. Results
-       appear in order. ``CMD_RESULT`` shows the last one, and its count shows how many have
-       completed.
+       takes a few cycles for a stop or nav command and up to 350 cycles for a start, whose
+       code generators are first stepped to its chip index, unless the first waits for a
+       prefetch. The nak'd trigger has no effect, and the retried one is handed over once
+       the register is free. Results appear in order. ``CMD_RESULT`` shows the last one, and
+       its count shows how many have completed.
    * - Two starts of one channel
      - While the first is still pending, the second replaces it. Once the channel is active,
        a second start naming the same block is late, and one naming a later block is a

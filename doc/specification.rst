@@ -407,11 +407,12 @@ For every dump, in this order:
 5. Without frequency lock, and with ``cons``, the unit forms ``cross = Ip*Q - I*Qp`` and
    ``dot = Ip*I + Qp*Q``. If ``4*|cross| < |dot|`` the lock count goes up by one, and the
    eighth such pair in a row declares frequency lock, which clears the bins and the count.
-   Otherwise, or without ``cons``, the count returns to 0. The test passes for a phase step
+   That dump skips step 6, so the bins start with the next dump. Otherwise, or without ``cons``, the count returns to 0. The test passes for a phase step
    below atan(1/4), which is 14 degrees in a millisecond, or 39 Hz.
 6. With frequency lock and without bit sync, a wrap clears the bins. Otherwise, with ``cons``
-   and ``I[19] != Ip[19]``, bin ``ms mod 20`` goes up by one, saturating at 65,535. The bins
-   are then scanned. The lead is the first bin with the largest count, and the second is the
+   and ``I[19] != Ip[19]``, bin ``ms mod 20`` goes up by one, saturating at 65,535, and only
+   then are the bins scanned, so a lower ``BSYNC`` takes effect at the next counted sign
+   change. The lead is the first bin with the largest count, and the second is the
    largest count among the other nineteen. Bit sync is declared if the lead is at least
    ``BSYNC[15:8]`` and exceeds the second by at least ``BSYNC[7:0]``, and the edge bin e is
    the lead's index.
