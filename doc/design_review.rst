@@ -11,6 +11,8 @@ design, and their fix column says how the design settles each of them. Register 
 (release 1.2), a functional ECO, was reviewed in the same way by a reviewer who had no part in
 it, who had the requirements, the plan, the patch, the revised documents and the ECO script.
 Rows E1 to E5 are the findings, some of which the revision's own testbench run also hit.
+Rows F1 to F4 are faults of release 1.2 that ECO 2 mends, and the second half of row D2 is
+the fifth.
 The plan's four-lane derivative (``alness_trk_l4``, *Alness-TRK with four lanes*) was reviewed
 once, after release 1.2, by one reviewer who read the requirements, the plan and the
 specification and recomputed its budgets. Rows L1 to L3 are its faults and rows L4 to L9 its
@@ -220,16 +222,31 @@ rather than to this table.
      - A reset request and the pointer that it guards pass equal synchronizer depths. If
        the request resolves a cycle later than the pointer, the other side sees, for one
        cycle, a pointer that jumped (for example 5 to 0 on the response queue, read as
-       three entries) and takes a stale word.
+       three entries) and takes a stale word. A reset asserted close to a clock edge can
+       also change the data input or load enable of a flop without reset that the other
+       domain reads. The sample pointer could then load part of gray(0) over its held value,
+       and a queue could advance its pointer over a word caught half-written at that edge.
      - moderate
      - The resetting side holds its exported pointer through the reset and restarts it in
        the cycle that its request falls. The receiving side stays blocked for one cycle after
        its copy of the request falls, through its acknowledge flop, so a pointer bit that
        resolves a cycle later than the request is never used. The scheduler waits four more
-       cycles before it takes its block origin from the sample pointer.
-     - Not covered. Simulation has no metastability, so no run shows a pointer bit that
-       resolves a cycle late, and no review of ``trk_async_fifo`` and ``trk_scheduler``
-       against this case has been recorded.
+       cycles before it takes its block origin from the sample pointer. From ECO 2 on, no
+       exported pointer takes its data input from logic with an asynchronous reset. The
+       sample capture clears its word count synchronously while the synchronized reset is
+       low, and each queue loads its write pointer from the registered count while its
+       request is clear. At the edge nearest the reset's assertion only a pointer's load
+       enable can change, and its data input then differs from the held value in at most one
+       Gray bit, which the synchronizer allows. A word written at that edge would be counted
+       only one edge later, by which time the request holds the pointer, so queue words
+       become visible one write-clock cycle later than in release 1.2.
+     - ``make eco2-reset-loads`` judges every flop without reset that another clock domain
+       reads. A synchronized pointer's data input must be free of reset logic, and a queue
+       word must be published by the Gray code of its registered count.
+       ``make eco2-reset-loads-bad`` shows it failing on the loads of release 1.2. It does
+       not judge the sample ring macro's words, the handshake flops or the load enables, and
+       the one-bit step and the one-cycle lag rest on the argument above. Simulation has no
+       metastability, so no run shows a pointer bit that resolves a cycle late.
    * - D3
      - The sample ring is turned by 90 degrees, so its Metal4 supply pins run east-west,
        parallel to the Metal5 straps, which cannot cross them.
@@ -347,6 +364,41 @@ rather than to this table.
      - minor
      - Reworded for the pass, swap and wait maxima.
      - statistics, which reads each maximum right after its clear in mid-block
+   * - F1
+     - In release 1.2 a waiting reassignment is decided again from idle every few cycles,
+       and its distance was counted from ``BLOCK`` alone. In the cycles between a block's
+       completion and its take, a reassignment named for that block was completed as late
+       although run was set (after run was cleared and set again, or after a sample reset).
+     - serious
+     - ECO 2 counts a block that has completed but is not yet taken as still ahead.
+     - reassign and reset_smp, four rounds each with the completion in each phase of the
+       decision (fault ``eco2_waiting_block_not_counted``)
+   * - F2
+     - In release 1.2 the idle decision of a waiting command came before the sweep of
+       pending starts, so a dropped pending start's late result waited behind a reassignment
+       for up to 1,024 blocks.
+     - moderate
+     - ECO 2 runs the sweep before a waiting command is decided again.
+     - reassign (fault ``eco2_sweep_behind_waiting_command``)
+   * - F3
+     - In release 1.2 the scheduler's gate request dropped for one cycle when a block was
+       taken or skipped from idle, because its registered busy flag showed the new work a
+       cycle late. The sweep's first read could follow a closed ``g_sched`` cycle.
+     - moderate
+     - ECO 2 counts a take or skip, a command or loop-engine intake and a sample restart
+       not yet seen as work in their own cycle.
+     - reassign, through the state memory wrapper's assertion (fault
+       ``eco2_gate_request_drops_at_take``)
+   * - F4
+     - In release 1.2 a sample restart muted only prefetches begun afterwards, so a lane
+       already prefetched active for the next pass processed it over ring words that the
+       restarted writer was overwriting.
+     - serious
+     - In ECO 2 every pass whose start is issued after the restart runs with its lanes
+       muted, so the live channel stays as if it had been loaded inactive, and a prefetch
+       begun after the restart is muted.
+     - reset_smp, a reset over block 6 at ring word 510 (fault
+       ``eco2_prefetched_lanes_not_muted``)
    * - L1
      - With the histogram (BH) upright west of the accumulator (CA) and both facing west, CA's
        whole pin face looks at BH's back across 40 um, 20 um of rows after the halos. About 204
