@@ -199,8 +199,17 @@ CI_FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts FLOW_ARGS="$(CI_FLOW_ARGS)"
 
-ci-parts: model-tests vectors-check signoff-quick signoff-quick-eco1 signoff-quick-l4 ci-flow early fourstate scan-shift \
-  scan-shift-bad fourstate-bad spef-opens-bad l4-ci-derivative
+ci-parts: model-tests vectors-check signoff-quick signoff-quick-eco2 signoff-quick-l4 ci-eco2 spef-opens-bad \
+  l4-ci-derivative
+
+# ECO 2's flow through global placement with its checks, the four-state and scan shift simulations,
+# the reset-load check and their bad inputs, made in its copy as eco2-ci-release so that one make
+# runs its flow once, then signoff run --early on its placed database
+.PHONY: ci-release ci-eco2
+ci-release: ci-flow fourstate scan-shift scan-shift-bad fourstate-bad reset-loads reset-loads-bad
+
+ci-eco2: eco2-ci-release
+	signoff run signoff/alness_trk_eco2.toml --early $(ECO2_FLOW)/results/ihp-sg13g2/alness_trk/base/3_3_place_gp.odb
 
 # The derivative's flow through global placement with its checks, made as l4-ci-derivative, so
 # that one make runs its flow once
@@ -267,6 +276,26 @@ fourstate-bad:
 	elif grep -q "^FOURSTATE FAIL: meas_valid x" $(CHECKS_WORK)/fourstate_bad/fourstate.log; then \
 	  echo "the four-state simulation found meas_valid unknown, as expected"; \
 	else echo "the four-state simulation failed without naming meas_valid"; exit 1; fi
+
+# Flops without reset that another domain reads, judged against the asserting reset
+RESET_LOADS_WORK ?= $(CHECKS_WORK)/reset_loads_bad
+.PHONY: reset-loads reset-loads-bad
+reset-loads:
+	$(PYTHON) $(ROOT)/flow/check_reset_loads.py $(ROOT)/$(DESIGN_FILE)
+
+# The check must fail on the capture's asynchronous word clear and on queue words published
+# in their own write edge
+reset-loads-bad:
+	rm -rf $(RESET_LOADS_WORK) && mkdir -p $(RESET_LOADS_WORK)
+	cp -r $(ROOT)/rtl $(RESET_LOADS_WORK)/
+	patch -s -d $(RESET_LOADS_WORK) -p1 < $(ROOT)/tests/cases/reset_loads_bad/loads_from_reset.patch
+	@if $(PYTHON) $(ROOT)/flow/check_reset_loads.py $(ROOT)/$(DESIGN_FILE) --root $(RESET_LOADS_WORK) > $(RESET_LOADS_WORK)/check.log; then \
+	  echo "check_reset_loads passed the bad loads"; exit 1; \
+	elif grep -q "^FAIL pointer u_capture.wptr_gray" $(RESET_LOADS_WORK)/check.log && \
+	  grep -q "^FAIL word u_cmd_queue.store" $(RESET_LOADS_WORK)/check.log && \
+	  grep -q "^FAIL word u_resp_queue.store" $(RESET_LOADS_WORK)/check.log; then \
+	  tail -n 1 $(RESET_LOADS_WORK)/check.log; echo "check_reset_loads rejected the bad loads, as expected"; \
+	else tail -n 5 $(RESET_LOADS_WORK)/check.log; echo "check_reset_loads failed without naming the pointer and both queues"; exit 1; fi
 
 # Scan shift through every chain of a placed or routed database (Icarus, cells from Liberty)
 SCAN_DB ?= $(PLACED)
@@ -427,40 +456,28 @@ views-check-bad:
 	  grep "^FAIL" $(VIEWS_BAD_DIR)/check.log; echo "the views check rejected the missing arc, as expected"; \
 	else echo "the views check failed without naming the missing arc"; exit 1; fi
 
-# Sign-off of both configurations from a clean checkout: the released design (the flow to its ECO's
-# GDS) and the functional ECO on it. Each sign-off command run (with --record, which writes its
-# rows of runs/signoff.csv under a lock) starts as soon as its layout is built, and the two run
-# side by side while the project's own checks and the views read the same databases, the
-# released design's in the background (build/signoff_checks.log). The checks start once both
-# layouts are built and are told so (SIGNOFF_BUILT), because the flow's final stage remakes its
-# merged GDS at every call, and two such calls at once would write the same file. Every step runs even when one
-# before it failed, and the run then fails at the end with a list of what failed. The commands'
-# output goes to build/signoff_run.log and build/signoff_run_eco1.log.
-SIGNOFF_CHECKS = check-floorplan fourstate scan-shift-final region-report views views-check
-SIGNOFF_ECO1_CHECKS = check-floorplan-eco1 fourstate-eco1 scan-shift-eco1 region-report-eco1 eco1-views eco1-views-check
+# Sign-off from a clean checkout: ECO 2's layout, built by the release's flow in its copy, then the
+# sign-off command (with --record, which writes its rows of runs/signoff.csv) in the background
+# while the project's own checks read the same databases. The checks are told that the layout is
+# built (SIGNOFF_BUILT), because the flow's final stage remakes its merged GDS at every call. Every
+# step runs even when one before it failed, and the run then fails at the end with a list of what
+# failed. The command's output goes to build/signoff_run_eco2.log. Releases 1.1 and 1.2 (r20 and
+# ECO 1 on it) are no longer built here: make signoff at the tag v1.2 builds and signs off both.
+SIGNOFF_CHECKS = eco2-check-floorplan eco2-fourstate eco2-scan-shift-final eco2-region-report eco2-views \
+  eco2-views-check eco2-reset-loads eco2-reset-loads-bad
 SIGNOFF_CORES ?= 6
-SIGNOFF_LOG = $(ROOT)/build/signoff_run.log
-SIGNOFF_ECO1_LOG = $(ROOT)/build/signoff_run_eco1.log
+SIGNOFF_ECO2_LOG = $(ROOT)/build/signoff_run_eco2.log
 SIGNOFF_FAILED = $(ROOT)/build/signoff_failed.txt
 signoff:
 	@rm -f $(SIGNOFF_FAILED); \
-	$(MAKE) --no-print-directory eco || echo eco >> $(SIGNOFF_FAILED); \
-	echo "sign-off command of the released design started; its output goes to $(SIGNOFF_LOG)"; \
-	$(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory eco1 || echo eco1 >> $(SIGNOFF_FAILED); \
-	echo "sign-off command of the ECO started; its output goes to $(SIGNOFF_ECO1_LOG)"; \
-	$(MAKE) --no-print-directory signoff-run-eco1 > $(SIGNOFF_ECO1_LOG) 2>&1 & signoff_eco1_pid=$$!; \
+	$(MAKE) --no-print-directory eco2-eco || echo eco2-eco >> $(SIGNOFF_FAILED); \
+	echo "sign-off command of ECO 2 started; its output goes to $(SIGNOFF_ECO2_LOG)"; \
+	$(MAKE) --no-print-directory signoff-run-eco2 > $(SIGNOFF_ECO2_LOG) 2>&1 & signoff_pid=$$!; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_BUILT=1 || echo $$target >> $(SIGNOFF_FAILED); \
-	done > $(ROOT)/build/signoff_checks.log 2>&1 & checks_pid=$$!; \
-	for target in $(SIGNOFF_ECO1_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target SIGNOFF_BUILT=1 || echo $$target >> $(SIGNOFF_FAILED); \
-	done; \
-	wait $$checks_pid; \
-	wait $$signoff_pid || echo signoff-run >> $(SIGNOFF_FAILED); \
-	wait $$signoff_eco1_pid || echo signoff-run-eco1 >> $(SIGNOFF_FAILED); \
-	tail -40 $(SIGNOFF_LOG); \
-	tail -40 $(SIGNOFF_ECO1_LOG); \
+	done 2>&1 | tee $(ROOT)/build/signoff_checks.log; \
+	wait $$signoff_pid || echo signoff-run-eco2 >> $(SIGNOFF_FAILED); \
+	tail -40 $(SIGNOFF_ECO2_LOG); \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "make signoff passed"
 
@@ -551,13 +568,36 @@ picture-eco1: eco1
 signoff-run-eco1:
 	signoff run signoff/alness_trk_eco1.toml -j $(SIGNOFF_CORES) --record
 
+# ECO 2: mends of five functional defects of release 1.2, laid out anew
+# make eco2-src lays a copy of this checkout in build/eco2/src with register map revision 2 and the
+# mends applied. Every eco2-TARGET runs TARGET in that copy's own Makefile, with its flow and checks
+# in build/eco2, so the copy's layout is built by the same scripts as the release's.
+ECO2_WORK = $(ROOT)/build/eco2
+ECO2_SRC = $(ECO2_WORK)/src
+ECO2_PATCHES = $(ROOT)/eco/register_map_rev2.patch $(ROOT)/eco/eco2_fixes.patch
+ECO2_FLOW = $(ECO2_WORK)/flow
+ECO2_RESULTS = $(ECO2_FLOW)/results/ihp-sg13g2/alness_trk/eco
+.PHONY: eco2-src signoff-quick-eco2 signoff-run-eco2
+eco2-src:
+	$(PYTHON) $(ROOT)/flow/eco_copy.py --root $(ROOT) $(foreach patch,$(ECO2_PATCHES),--patch $(patch)) \
+	  --out $(ECO2_SRC) --design $(ECO2_WORK)/design.json
+
+eco2-%: eco2-src
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) $* FLOW_WORK=$(ECO2_FLOW) CHECKS_WORK=$(ECO2_WORK)
+
+signoff-quick-eco2: eco2-src
+	signoff run signoff/alness_trk_eco2.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci_eco2
+
+signoff-run-eco2:
+	signoff run signoff/alness_trk_eco2.toml -j $(SIGNOFF_CORES) --record
+
 # Four-lane derivative
-# make l4-src lays a copy of this checkout in build/l4/src with register map revision 2 and the
-# derivative's patch applied. Its flow has its own configuration and work area, and every l4-TARGET
+# make l4-src lays a copy of this checkout in build/l4/src with register map revision 2, ECO 2's
+# mends and the derivative's patch applied. Its flow has its own configuration and work area, and every l4-TARGET
 # runs the release's TARGET with the derivative's settings.
 L4_WORK = $(ROOT)/build/l4
 L4_SRC = $(L4_WORK)/src
-L4_PATCHES = $(ROOT)/eco/register_map_rev2.patch $(ROOT)/eco/alness_trk_l4.patch
+L4_PATCHES = $(ROOT)/eco/register_map_rev2.patch $(ROOT)/eco/eco2_fixes.patch $(ROOT)/eco/alness_trk_l4.patch
 L4_VARS = FLOW_WORK=$(L4_WORK)/flow FLOW_DESIGN=alness_trk_l4 FLOW_CONFIG=flow/alness_trk_l4.mk \
   FLOW_CONFIG_FILES="flow/config.mk flow/alness_trk_l4.mk" DESIGN_FILE=build/l4/design.json CHECKS_WORK=$(L4_WORK) \
   POWER_CHECKOUT=$(L4_SRC)

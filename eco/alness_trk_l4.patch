@@ -31,7 +31,7 @@ diff --git a/rtl/alness_trk.sv b/rtl/alness_trk_l4.sv
 similarity index 98%
 rename from rtl/alness_trk.sv
 rename to rtl/alness_trk_l4.sv
-index 293089f..629fc97 100644
+index 7e99c07..ae0c943 100644
 --- a/rtl/alness_trk.sv
 +++ b/rtl/alness_trk_l4.sv
 @@ -1,9 +1,9 @@
@@ -48,7 +48,7 @@ index 293089f..629fc97 100644
    parameter int RING_CHAINS = 3,
    parameter logic [3:0] NODE_ID = 4'd3
  ) (
-@@ -240,6 +240,7 @@ module alness_trk
+@@ -241,6 +241,7 @@ module alness_trk
    // Back end: dump queue, bit sync, nav bits, wipe, loop engine
    logic  bs_in_valid;
    logic  bs_in_ready;
@@ -56,7 +56,7 @@ index 293089f..629fc97 100644
    dump_t bs_in_data;
    logic  bs_out_valid;
    logic  bs_out_ready;
-@@ -250,9 +251,10 @@ module alness_trk
+@@ -251,9 +252,10 @@ module alness_trk
    logic [15:0] bsync_config;
  
    trk_dump_arbiter #(.LANES(LANES)) u_dump_arbiter (
@@ -69,7 +69,7 @@ index 293089f..629fc97 100644
    );
  
    trk_bit_sync u_bit_sync (
-@@ -398,7 +400,7 @@ module alness_trk
+@@ -399,7 +401,7 @@ module alness_trk
    // a write that clears one of their statistics finds its flops clocked.
    assign req_sched  = sched_req_self | cmd_valid | le_wr_valid | req_regs;
    assign req_reader = sched_req_reader | reader_busy;
@@ -180,10 +180,10 @@ index ba1aa7b..edec6b7 100644
 +
  endmodule
 diff --git a/rtl/trk_lane.sv b/rtl/trk_lane.sv
-index bc42818..56880a5 100644
+index 4638ed6..b10c1fa 100644
 --- a/rtl/trk_lane.sv
 +++ b/rtl/trk_lane.sv
-@@ -199,7 +199,7 @@ module trk_lane
+@@ -200,7 +200,7 @@ module trk_lane
    logic        restore_read;
    logic        history_req;
    logic [8:0]  history_addr;
@@ -192,7 +192,7 @@ index bc42818..56880a5 100644
    logic        history_read;
    logic [8:0]  run_base;
    logic        read1_valid;
-@@ -558,7 +558,7 @@ module trk_lane
+@@ -569,7 +569,7 @@ module trk_lane
    // Prompt entries go first, in the cycle after their dump is filled
    assign save_write   = save_active & ~prompt_pending;
    assign restore_read = restore_active & ~save_active & ~prompt_pending;
@@ -201,7 +201,7 @@ index bc42818..56880a5 100644
                        & ~prompt_pending & ~save_active & ~restore_active;
    assign run_base     = slot_base(save_active ? save_slot : shadow_setup.slot) + 9'd32;
  
-@@ -746,12 +746,12 @@ module trk_lane
+@@ -757,12 +757,12 @@ module trk_lane
        read1_valid   <= 1'b0;
        read2_valid   <= 1'b0;
        history_req   <= 1'b0;
@@ -216,7 +216,7 @@ index bc42818..56880a5 100644
      end
    end
  
-@@ -764,9 +764,10 @@ module trk_lane
+@@ -775,9 +775,10 @@ module trk_lane
    end
  
    // Back-end history port
@@ -259,7 +259,7 @@ index 488101d..e175096 100644
      hp_req = '0;
      for (int l = 0; l < LANES; l++) begin
 diff --git a/tb/alness_trk_tb.sv b/tb/alness_trk_tb.sv
-index 6da9c18..29dfdf5 100644
+index 893bc92..bdb5a20 100644
 --- a/tb/alness_trk_tb.sv
 +++ b/tb/alness_trk_tb.sv
 @@ -3,10 +3,10 @@ module alness_trk_tb;
@@ -275,7 +275,7 @@ index 6da9c18..29dfdf5 100644
    localparam int RING_CHAINS = 3;
    localparam real SMP_PERIOD_NS = 61.094;
    localparam real RING_PERIOD_NS = 50.0;
-@@ -111,7 +111,7 @@ module alness_trk_tb;
+@@ -116,7 +116,7 @@ module alness_trk_tb;
    logic [CORE_CHAINS-1:0] scan_core_in = '0;
    logic [CORE_CHAINS-1:0] scan_core_out;
  
@@ -284,7 +284,7 @@ index 6da9c18..29dfdf5 100644
      .clk_core(clk_core), .rst_core_n(rst_core_n), .scan_en(scan_en), .test_mode(test_mode),
      .clk_smp(clk_smp), .rst_smp_n(rst_smp_n), .smp_data(smp_data),
      .scan_smp_in(scan_smp_in), .scan_smp_out(scan_smp_out),
-@@ -200,7 +200,7 @@ module alness_trk_tb;
+@@ -205,7 +205,7 @@ module alness_trk_tb;
  
    task automatic load_case(input string name);
      string folder;
@@ -294,7 +294,7 @@ index 6da9c18..29dfdf5 100644
      if (u_samples.word_count < 1000) fail($sformatf("%s holds only %0d sample words", folder, u_samples.word_count));
  
 diff --git a/tb/alness_trk_tb_runs.svh b/tb/alness_trk_tb_runs.svh
-index d75304e..a450341 100644
+index 596c60d..2eec30f 100644
 --- a/tb/alness_trk_tb_runs.svh
 +++ b/tb/alness_trk_tb_runs.svh
 @@ -152,8 +152,63 @@
@@ -371,7 +371,7 @@ index d75304e..a450341 100644
      check_checkpoints(load_end - 1, checked);
      $display("checkpoints checked: %0d", checked);
      if (checked == 0) fail("no checkpoint falls inside the loaded window");
-@@ -998,7 +1054,7 @@
+@@ -1009,7 +1065,7 @@
    task automatic check_cn0_table();
      int count;
      foreach (vector_words[i]) vector_words[i] = END_MARK;
@@ -380,7 +380,7 @@ index d75304e..a450341 100644
      count = 0;
      for (int i = 0; vector_words[i] != END_MARK && i + 5 <= 32768; i += 5) begin
        int estimate;
-@@ -1010,7 +1066,7 @@
+@@ -1021,7 +1077,7 @@
                         estimate, vector_words[i + 4]));
        count++;
      end
@@ -389,7 +389,7 @@ index d75304e..a450341 100644
      $display("C/N0 estimates checked against the model: %0d", count);
    endtask
  
-@@ -1067,7 +1123,7 @@
+@@ -1078,7 +1134,7 @@
  
      load_case("bit_sync");
      foreach (vector_words[i]) vector_words[i] = END_MARK;
@@ -398,7 +398,7 @@ index d75304e..a450341 100644
      bsync_value = 32'h0101;
      bring_up();
      count = 0;
-@@ -1101,7 +1157,7 @@
+@@ -1112,7 +1168,7 @@
      wait_block(BIT_SYNC_BLOCKS);
      #20000;
  
@@ -407,7 +407,7 @@ index d75304e..a450341 100644
  
      // the carrier error turned the prompt over before lock, and bit sync took the true edge
      check_true_edge(17, 4, 13);
-@@ -1799,7 +1855,7 @@
+@@ -1810,7 +1866,7 @@
      // STATUS with clk_smp at twice its rate
      use_fast_signal();
      probe_mode[STAT_STATUS] = PROBE_LOCATE;
@@ -416,7 +416,7 @@ index d75304e..a450341 100644
        overrun_trial();
        plan_statistic(STAT_STATUS);
      end
-@@ -1810,7 +1866,7 @@
+@@ -1821,7 +1877,7 @@
      for (int s = STAT_PASS; s <= STAT_WAIT; s++) probe_mode[s] = PROBE_LOCATE;
      normal_trial(READY_HIGH);
      probe_mode[STAT_DROPS] = PROBE_LOCATE;
@@ -425,7 +425,7 @@ index d75304e..a450341 100644
        plan_maxima();
        normal_trial(READY_LATE);
        plan_statistic(STAT_DROPS);
-@@ -1827,8 +1883,8 @@
+@@ -1838,8 +1894,8 @@
      // one beat leaves between the fourth and fifth records, so the fifth fits and the sixth not
      plan_maxima();
      normal_trial(READY_GAP);
