@@ -585,6 +585,13 @@ eco2-src:
 eco2-%: eco2-src
 	$(MAKE) --no-print-directory -C $(ECO2_SRC) $* FLOW_WORK=$(ECO2_FLOW) CHECKS_WORK=$(ECO2_WORK)
 
+# Picture of ECO 2's routed layout, signal and clock wires
+.PHONY: picture-eco2
+picture-eco2:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO2_RESULTS)/6_final.odb PICTURE_PNG=$(ECO2_WORK)/routed_full.png \
+	  PICTURE_WIDTH=1400 PICTURE_NETS=1 openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
+	convert $(ECO2_WORK)/routed_full.png -resize 720x -colors 64 $(ECO2_WORK)/routed.png
+
 signoff-quick-eco2: eco2-src
 	signoff run signoff/alness_trk_eco2.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci_eco2
 
