@@ -398,7 +398,9 @@ rather than to this table.
        muted, so the live channel stays as if it had been loaded inactive, and a prefetch
        begun after the restart is muted.
      - reset_smp, a reset over block 6 at ring word 510 (fault
-       ``eco2_prefetched_lanes_not_muted``)
+       ``eco2_prefetched_lanes_not_muted``). A restart in the cycles between a block's
+       completion and its take still leaves that block's passes unmuted, since ``dropping``
+       is set only while a block is active. Not mended, not covered.
    * - L1
      - With the histogram (BH) upright west of the accumulator (CA) and both facing west, CA's
        whole pin face looks at BH's back across 40 um, 20 um of rows after the halos. About 204

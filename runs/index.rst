@@ -226,3 +226,12 @@ what each decided, in `narrative.rst`.
      - not run
      - 85,068 synthesized cells; die 2829.12 x 1886.22 um (5,336,300 um2), 51.9% at the floorplan; clk_core insertion 2.176 to 2.540 ns (placement parasitics)
      - `r22_four_lanes.rst`
+   * - r23
+     - ECO 2: revision 2 with the mends of five functional defects of release 1.2, laid out anew by the release's flow in the patched copy (``make eco2-eco``), then the sign-off command's full run of ``signoff/alness_trk_eco2.toml`` with --record
+     - +0.128 at sign-off (-0.565 before the ECO)
+     - 0.000 at sign-off
+     - +0.034 (fast) at sign-off
+     - 0 (7,016,515 um)
+     - 0 router violations in the route and the ECO; DRC and LVS clean; SIGNOFF FAIL, clock slew 156 ps of 150 at the typical corner on 6 pins
+     - 73,215 synthesized cells; 43 chains of 11,338 flops; 59.07 mW on the workload; IR drop 0.054%; clk_core insertion 2.185 to 2.589 ns
+     - `r23_eco2_new_layout.rst`

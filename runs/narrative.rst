@@ -272,3 +272,21 @@ routing overflowed around the histogram, which stands upright between the lanes 
 end. The same netlist with the histogram against the east wall overflowed a tenth as much
 (``r22_four_lanes.rst``).
 
+
+
+ECO 2
+-----
+
+After release 1.2, five of its behaviours were found to break rules of its own documents:
+four in the scheduler (a waiting reassignment made late by a block about to be taken, a late
+result held behind a waiting command, a gate request that dropped for a cycle, and a lane that
+processed a pass over rewritten ring words after a sample reset) and one in the reset loads of
+the sample pointer and the queues. Each got a test that fails on release 1.2, run as a fault of
+the new configuration, and a mend in ``eco/eco2_fixes.patch``. Since the mends reach state
+machines, the lanes and three crossings, the patched copy was laid out anew by the release's
+own flow rather than edited into r21. The layout, r23, followed r20 closely: the same outline,
+macros, pins and chains, no overflow, and a timing ECO that ended with more setup margin than
+r20's. Its sign-off run failed only on a typical-corner clock slew at six pins, and a further
+instance of the fourth defect's cause was found by reasoning after the layout (``r23_eco2_new_layout.rst``). The same session rebuilt r20 on a new machine and got its
+ECO lines back exactly. Seven sentences of the specification and interface that misstated or
+left open what the RTL does were corrected at the same time.
