@@ -56,7 +56,8 @@ r20's routed database that brings register map revision 2. Both were signed off 
 The release 1.2 figures are from r21's full sign-off run with `--record` and its project checks
 (`runs/r21_eco1_register_map_rev2.rst`), repeated figure for figure by the clean-checkout
 `make signoff` at fb07996 (`runs/release_1_2.rst`). The ECO 2 figures are from r23's full
-sign-off run with `--record` (run at 0880a8b's scripts and patch, rows added at 0da2aae) and from `make eco2-region-report`,
+sign-off run with `--record` at 613e0f2 (rows committed at 0da2aae; the layout is of the patch as
+committed at 3839542, unchanged since) and from the clock part of `make eco2-region-report`,
 `make eco2-scan-shift-final`, `make eco2-check-floorplan`, `make eco2-fourstate`,
 `make eco2-reset-loads` and `make eco2-views-check` on the same build; coverage and mutants
 from CI's groups on the copy at 0880a8b. The idle ratio is measured with the workload's 36
