@@ -244,8 +244,8 @@ with its checks (an unconstrained endpoint, a constraint that matches nothing, a
 or an unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, and the four-state and scan shift simulations
 with their bad inputs. For ECO 2 it also runs the reset-load check and its bad input, and
-the open-net check's bad input once. `.ci/run` from a clean clone of 0880a8b with an empty HOME
-passed here in 23 min 5 s while r23's flow ran beside it on 15 cores. The checks of the derivative's routed layout are made the
+the open-net check's bad input once. `.ci/run` from a clean clone of 9029343 with an empty HOME
+passed here in 16 min 12 s on 15 cores. The checks of the derivative's routed layout are made the
 same way into `build/l4/` (`make l4-scan-shift-final`, `make l4-views`, `make l4-views-check`,
 `make l4-region-report`, `make l4-power-sources`); there is no routed layout yet.
 
