@@ -116,7 +116,7 @@ index bc42818..4638ed6 100644
      if (in_valid && in_first) begin
        live_block <= pass_block;
 diff --git a/rtl/trk_scheduler.sv b/rtl/trk_scheduler.sv
-index 9f5b563..1ebe3c1 100644
+index 9f5b563..acb4ce1 100644
 --- a/rtl/trk_scheduler.sv
 +++ b/rtl/trk_scheduler.sv
 @@ -44,6 +44,7 @@ module trk_scheduler
@@ -127,8 +127,11 @@ index 9f5b563..1ebe3c1 100644
  
    input  logic                               le_wr_valid,
    output logic                               le_wr_ready,
-@@ -142,6 +143,8 @@ module trk_scheduler
+@@ -140,8 +141,11 @@ module trk_scheduler
+   logic                  taken_copy;
+   logic                  block_active;
    logic                  dropping;
++  logic                  drop_waiting;
    logic [RING_PTR_W-1:0] block_start;
    logic                  busy_q;
 +  logic                  intake;
@@ -136,7 +139,7 @@ index 9f5b563..1ebe3c1 100644
  
    assign smp_blocked    = smp_reset_req | smp_reset_ack;
    assign fill           = wptr - next_start;
-@@ -173,7 +176,7 @@ module trk_scheduler
+@@ -173,7 +177,7 @@ module trk_scheduler
        wptr          <= gray_to_binary(smp_wptr_gray);
        smp_reset_ack <= smp_reset_req;
        smp_blocked_q <= smp_blocked;
@@ -145,7 +148,7 @@ index 9f5b563..1ebe3c1 100644
  
        if (smp_blocked && !smp_blocked_q) begin
          restart_toggle <= ~restart_toggle;
-@@ -282,6 +285,7 @@ module trk_scheduler
+@@ -282,6 +286,7 @@ module trk_scheduler
    logic [CHANNELS-1:0][GEN_W-1:0] gen_q;
  
    assign take_ready  = ready_waiting && (ps_state == PS_IDLE || ps_state == PS_WAIT);
@@ -153,7 +156,13 @@ index 9f5b563..1ebe3c1 100644
    assign run_cond    = run_enable && ((|active_q) || (|pending_q));
    assign pass_cycles = cycle_count - go_time;
    assign swap_cycles = cycle_count + READER_FIRST_PAIR - done_time;
-@@ -309,6 +313,7 @@ module trk_scheduler
+@@ -304,11 +309,13 @@ module trk_scheduler
+       continue_next    <= 1'b0;
+       block_active     <= 1'b0;
+       dropping         <= 1'b0;
++      drop_waiting     <= 1'b0;
+       restart_seen     <= 1'b0;
+       swapped          <= '0;
        reader_go_valid  <= 1'b0;
        reader_go_word   <= '0;
        reader_go_offset <= '0;
@@ -161,7 +170,49 @@ index 9f5b563..1ebe3c1 100644
        batch_start      <= 1'b0;
        batch_block      <= '0;
        batch_pass       <= '0;
-@@ -400,6 +405,10 @@ module trk_scheduler
+@@ -328,18 +335,24 @@ module trk_scheduler
+       batch_start <= 1'b0;
+ 
+       // A sample-domain restart drops the rest of the block: its remaining passes run with
+-      // every channel loaded inactive, so no channel advances over it.
++      // every channel loaded inactive, so no channel advances over it. A block that completed
++      // before the restart and still waits for its take is dropped whole when it is taken, since
++      // every one of its passes starts after the restart.
+       if (restart_toggle != restart_seen) begin
+         restart_seen <= restart_toggle;
+         if (block_active) begin
+           dropping <= 1'b1;
+         end
++        if (ready_waiting) begin
++          drop_waiting <= 1'b1;
++        end
+       end
+ 
+       case (ps_state)
+         PS_IDLE, PS_WAIT: begin
+           if (take_ready) begin
+             taken_copy   <= ready_toggle;
++            drop_waiting <= 1'b0;
+             block_start  <= ready_start;
+             block_offset <= ready_offset;
+             block_id     <= block_count - 1'b1;
+@@ -349,6 +362,7 @@ module trk_scheduler
+               from_idle    <= 1'b0;
+               pass_index   <= '0;
+               block_active <= 1'b1;
++              dropping     <= drop_waiting || restart_pending;
+               measure_wait <= 1'b1;
+               cursor_block <= block_count - 1'b1;
+               cursor_pass  <= 4'd1;
+@@ -358,6 +372,7 @@ module trk_scheduler
+               from_idle    <= 1'b1;
+               pass_index   <= '0;
+               block_active <= 1'b1;
++              dropping     <= drop_waiting || restart_pending;
+               measure_wait <= 1'b0;
+               cursor_block <= block_count - 1'b1;
+               cursor_pass  <= '0;
+@@ -400,6 +415,10 @@ module trk_scheduler
            if (reader_go_ready) begin
              reader_go_valid <= 1'b0;
              ps_state        <= PS_RUN;
@@ -172,7 +223,7 @@ index 9f5b563..1ebe3c1 100644
              go_time         <= cycle_count;
              have_prev_go    <= 1'b1;
              swapped         <= '0;
-@@ -442,7 +451,7 @@ module trk_scheduler
+@@ -442,7 +461,7 @@ module trk_scheduler
            end else if (next_batch) begin
              next_batch  <= 1'b0;
              batch_start <= 1'b1;
@@ -181,7 +232,7 @@ index 9f5b563..1ebe3c1 100644
              if (next_block) begin
                batch_block  <= block_id + 1'b1;
                batch_pass   <= '0;
-@@ -599,6 +608,7 @@ module trk_scheduler
+@@ -599,6 +618,7 @@ module trk_scheduler
    logic               le_ok;
  
    logic               cmd_take;
@@ -189,7 +240,7 @@ index 9f5b563..1ebe3c1 100644
    logic               held_is_start;
    logic               held_late;
    logic               held_invalid;
-@@ -624,6 +634,8 @@ module trk_scheduler
+@@ -624,6 +644,8 @@ module trk_scheduler
    assign cmd_full      = cmd_held;
    assign le_wr_ready   = !le_held && gate_open;
    assign cmd_take      = cmd_valid && cmd_ready;
@@ -198,7 +249,7 @@ index 9f5b563..1ebe3c1 100644
    assign held_is_start = (held_op == CMD_START);
    assign held_gen_next = gen_q[job_channel] + 1'b1;
  
-@@ -741,7 +753,7 @@ module trk_scheduler
+@@ -741,7 +763,7 @@ module trk_scheduler
        end
  
        // Loop-engine write intake
@@ -207,7 +258,7 @@ index 9f5b563..1ebe3c1 100644
          le_held    <= 1'b1;
          le_channel <= le_wr_channel;
          le_gen     <= le_wr_gen;
-@@ -767,7 +779,7 @@ module trk_scheduler
+@@ -767,7 +789,7 @@ module trk_scheduler
              job_channel <= le_channel;
            end else if (cmd_held && !batch_start
                         && ((held_state == HELD_NEW && (!held_is_start || seek_done))
@@ -216,7 +267,7 @@ index 9f5b563..1ebe3c1 100644
              me_state <= ME_CMD_CURSOR;
            end else if (sweep_active) begin
              job_channel   <= sweep_channel;
-@@ -940,8 +952,10 @@ module trk_scheduler
+@@ -940,8 +962,10 @@ module trk_scheduler
          // Commands
          ME_CMD_CURSOR: begin
            job_channel <= held_channel;
@@ -228,7 +279,7 @@ index 9f5b563..1ebe3c1 100644
              held_cursor_pass <= '0;
            end else begin
              held_ahead       <= held_block - cursor_block;
-@@ -1142,7 +1156,7 @@ module trk_scheduler
+@@ -1142,7 +1166,7 @@ module trk_scheduler
        end
      end
  
@@ -237,7 +288,7 @@ index 9f5b563..1ebe3c1 100644
        le_data <= le_wr_data;
      end
    end
-@@ -1196,8 +1210,11 @@ module trk_scheduler
+@@ -1196,8 +1220,11 @@ module trk_scheduler
          req_lane[l] <= lanes_in_pass || wb_need[l] || (lane_tail[l] != '0);
        end
  

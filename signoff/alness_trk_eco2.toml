@@ -122,3 +122,8 @@ fails = "bench:run/test=reassign"
 name = "eco2_prefetched_lanes_not_muted"
 patch = "tests/cases/faults/eco2_prefetched_lanes_not_muted.patch"
 fails = "bench:run/test=reset_smp"
+
+[[fault]]
+name = "eco2_waiting_block_not_dropped"
+patch = "tests/cases/faults/eco2_waiting_block_not_dropped.patch"
+fails = "bench:run/test=reset_smp"
