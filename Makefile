@@ -337,18 +337,26 @@ scan-shift-bad: $(if $(filter $(PLACED),$(SCAN_DB)),global-place)
 final: cts
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
-# Timing ECO on the routed layout, as the flow variant eco. Its filled database then takes the
-# flow's own report and GDS steps, which write 6_final.odb, .gds, .def, .v and .spef there. The
+# Clock slew repair and timing ECO on the routed layout, as the flow variant eco. The first buffers
+# each clock leaf whose register pins exceed 135 ps at the typical corner (sign-off's limit is
+# 150 ps there), and passes the layout on unchanged where none does. Its filled database then takes
+# the flow's own report and GDS steps, which write 6_final.odb, .gds, .def, .v and .spef there. The
 # ECO's layout is the one that is signed off and handed over.
 .PHONY: eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/$(FLOW_DESIGN)/eco
 ECO_DB = $(ECO_RESULTS)/6_final.odb
+CLOCK_SLEW_LIMIT_NS = 0.135
 eco: final
 	$(MAKE) --no-print-directory $(ECO_DB)
 
-$(ECO_DB): $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/spef_opens.py
+$(ECO_DB): $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/clock_slew.tcl $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_common.tcl \
+  $(ROOT)/flow/spef_opens.py
+	cd $(ROOT) && $(ORFS) run NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/clock_slew.tcl \
+	  RUN_LOG_NAME_STEM=6_0_clock_slew CLOCK_SLEW_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb \
+	  CLOCK_SLEW_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_SLEW_LIMIT_NS=$(CLOCK_SLEW_LIMIT_NS) \
+	  ECO_SDC=$(ROOT)/constraints/alness_trk_flow.sdc
 	cd $(ROOT) && $(ORFS) run NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE_DB=$(FLOW_RESULTS)/6_final.odb ECO_SOURCE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  ECO_SOURCE_DB=$(ECO_RESULTS)/6_0_clock_slew.odb ECO_SOURCE_SPEF=$(ECO_RESULTS)/6_0_clock_slew.spef \
 	  ECO_SDC=$(ROOT)/constraints/alness_trk_flow.sdc
 	cd $(ROOT) && $(ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

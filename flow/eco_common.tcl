@@ -109,7 +109,7 @@ proc route_unwired {script_dir label} {
       error "the open-net check gave no result:\n$output"
     }
     set violating [check_antennas]
-    puts "ECO1 $summary[expr {[llength $open_nets] ? ": [join $open_nets {, }]" : ""}]; antenna violations $violating"
+    puts "[string toupper $label] $summary[expr {[llength $open_nets] ? ": [join $open_nets {, }]" : ""}]; antenna violations $violating"
     if {[llength $open_nets] == 0 && ($violating == 0 || $antenna_rounds >= 3)} {
       break
     }
@@ -135,13 +135,13 @@ proc route_unwired {script_dir label} {
     detailed_route -output_drc $route_drc -output_maze $::env(OBJECTS_DIR)/${label}_maze.log -verbose 1
   }
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log]
-  puts "ECO1 antenna repair rounds $antenna_rounds, nets still violating $antennas"
+  puts "[string toupper $label] antenna repair rounds $antenna_rounds, nets still violating $antennas"
   if {![design_is_routed -verbose]} {
     error "the ECO left nets unrouted"
   }
   set report [open $route_drc]
   set violations [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]
   close $report
-  puts "ECO1 routing violations $violations"
+  puts "[string toupper $label] routing violations $violations"
   return $violations
 }

@@ -32,6 +32,9 @@ import time
 # The design file and flow configuration, as paths from the root. A derivative build names its own.
 DESIGN = "design.json"
 CONFIGS = ["flow/config.mk"]
+# Scripts of the ECO variant, whose results follow the last stage: the typical-corner clock slew
+# repair and the timing ECO after it
+ECO_SCRIPTS = ["flow/clock_slew.tcl", "flow/eco.tcl", "flow/eco_common.tcl", "flow/spef_opens.py"]
 
 
 def stage_inputs(root):
@@ -180,8 +183,8 @@ def main():
     # The part of synthesis's inputs that later stages read too, as the stamp of synthesis holds it
     shared_stamp.write_text(shared + "\n")
 
-    # The ECO variant follows the last stage and its own script
-    eco_names = ["flow/eco.tcl", "flow/spef_opens.py"]
+    # The ECO variant follows the last stage and its own scripts
+    eco_names = ECO_SCRIPTS
     if args.eco_results:
         current = digest(args.root, previous, eco_names)
         stamp = args.stamps / "eco.sha1"
@@ -221,7 +224,7 @@ def write_stamps(args):
     for prefix, names in stage_inputs(args.root):
         previous = digest(args.root, previous, names, args.placement_settings if prefix == "3_" else "")
         stamps[prefix] = previous
-    stamps["eco"] = digest(args.root, previous, ["flow/eco.tcl", "flow/spef_opens.py"])
+    stamps["eco"] = digest(args.root, previous, ECO_SCRIPTS)
     for key, value in stamps.items():
         if key == "1_":
             continue
