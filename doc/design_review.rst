@@ -396,11 +396,13 @@ rather than to this table.
      - serious
      - In ECO 2 every pass whose start is issued after the restart runs with its lanes
        muted, so the live channel stays as if it had been loaded inactive, and a prefetch
-       begun after the restart is muted.
+       begun after the restart is muted. A block that completed before the restart and
+       still waits for its take (``drop_waiting``) is taken with all its passes muted, where
+       r23's ``dropping`` was set only while a block was active.
      - reset_smp, a reset over block 6 at ring word 510 (fault
-       ``eco2_prefetched_lanes_not_muted``). A restart in the cycles between a block's
-       completion and its take still leaves that block's passes unmuted, since ``dropping``
-       is set only while a block is active. Not mended, not covered.
+       ``eco2_prefetched_lanes_not_muted``), and ten resets swept one ``clk_core`` period
+       apart across the completion of the first block after an earlier reset (fault
+       ``eco2_waiting_block_not_dropped``; one step of the ten falls in the window).
    * - L1
      - With the histogram (BH) upright west of the accumulator (CA) and both facing west, CA's
        whole pin face looks at BH's back across 40 um, 20 um of rows after the halos. About 204

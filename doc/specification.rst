@@ -1066,7 +1066,9 @@ Sample reset
   the word count back at 0. The exported write pointer is held until the scheduler has
   acknowledged the reset, so the next block starts at ring word 0 with the first sample
   after the reset. The remaining passes of the block being read run with every channel
-  loaded inactive, so no channel advances over the break. Block numbers go on, so the first
+  loaded inactive, so no channel advances over the break. A block that completed before the
+  reset but was not yet taken is read the same way in all twelve passes, and the engine goes
+  idle after it. Block numbers go on, so the first
   block after the reset takes the number of the block that was being written. A pending start
   whose prefetch falls in the part that is not processed is dropped and reported late.
 

@@ -391,10 +391,10 @@ index 6da9c18..893bc92 100644
      case (test_name)
        "workload":    run_workload();
 diff --git a/tb/alness_trk_tb_runs.svh b/tb/alness_trk_tb_runs.svh
-index d75304e..596c60d 100644
+index d75304e..7d80946 100644
 --- a/tb/alness_trk_tb_runs.svh
 +++ b/tb/alness_trk_tb_runs.svh
-@@ -545,6 +545,11 @@
+@@ -545,6 +545,12 @@
      #20000;
      check_lanes_agree(dropped, u_samples.last_block - 1);
      common_checks(1'b0);
@@ -402,11 +402,12 @@ index d75304e..596c60d 100644
 +    // from restarts: a sample reset over the ring's low words, and one across a reassignment
 +    sample_reset_in_low_words();
 +    reassign_over_sample_reset_rounds();
++    sample_reset_at_take();
 +    common_checks(1'b0);
    endtask
  
    // A reset of the ring domain alone
-@@ -785,6 +790,12 @@
+@@ -785,6 +791,12 @@
      check_carrier_near(0, 32'h4000_0000, 30.0);
      check_carrier_near(12, 32'h4000_0000 + REASSIGN_OFFSET, 30.0);
      common_checks(1'b0);
@@ -419,7 +420,7 @@ index d75304e..596c60d 100644
    endtask
  
    // Pull-in from Doppler errors, starts naming a block, late and invalid starts
-@@ -1835,3 +1846,342 @@
+@@ -1835,3 +1847,497 @@
      #20000.0;
      common_checks(1'b0);
    endtask
@@ -761,4 +762,159 @@ index d75304e..596c60d 100644
 +    u_ring.read(REG_CMD_RESULT, data);
 +    if (data[15:8] != 8'd3) fail($sformatf("CMD_RESULT %h after channel 0's pending start applied", data[15:0]));
 +    wait_records(0, 1, 4.0 * BLOCK_NS);
++  endtask
++
++  // A sample reset that reaches the scheduler between a block's completion and its take from
++  // idle. Run is cleared in block 1's passes and a sample reset in the writing of block 2 finds
++  // the engine idle, so the new block 2 starts at ring word 0 and completes at rest. Each step
++  // of the sweep lets rst_smp_n fall one clk_core period later after the last sample of the
++  // block that completes next. That block is either lost in writing or dropped, and both leave
++  // the engine idle for the next step. The restart meets the take in a window of a few cycles
++  // whose place against the pins moves with the phase of clk_smp against clk_core, so the
++  // sweep reaches past it on both sides, and its last step still falls before pass 0 begins.
++  localparam longint SWEEP_BLOCK = 2;
++  localparam realtime SWEEP_IDLE_NS = 225000.0;
++  localparam int SWEEP_FIRST_EDGE = 42;
++  localparam int SWEEP_STEPS = 10;
++
++  function automatic record_list_t records_between(input int channel, input longint first, input longint last);
++    record_list_t list;
++    for (int r = scenario_first; r < received.size(); r++)
++      if (int'(received[r].channel) == channel && received[r].gen == channel_gen[channel] &&
++          longint'(received[r].block) >= first && longint'(received[r].block) <= last)
++        list.push_back(received[r]);
++    return list;
++  endfunction
++
++  function automatic bit same_records_between(input record_list_t got, input trk_reference_pkg::channel_reference model,
++                                              input longint first, input longint last);
++    int k;
++    k = 0;
++    foreach (model.expected[e]) begin
++      if (model.expected[e].block < first || model.expected[e].block > last) continue;
++      if (k >= got.size()) return 1'b0;
++      if (longint'(got[k].block) != model.expected[e].block || int'(got[k].sample) != model.expected[e].sample ||
++          got[k].frac != model.expected[e].frac || got[k].carr != model.expected[e].carr ||
++          got[k].cn0 != model.expected[e].cn0 || got[k].mode != model.expected[e].mode ||
++          got[k].flags != model.expected[e].flags)
++        return 1'b0;
++      k++;
++    end
++    return k == got.size();
++  endfunction
++
++  task automatic sample_reset_at_take();
++    trk_reference_pkg::channel_reference followed[12];
++    trk_reference_pkg::channel_reference processed;
++    trk_reference_pkg::block_samples_t samples;
++    trk_reference_pkg::block_samples_t after;
++    longint swept[$];
++    realtime fall[longint];
++    longint block;
++    logic [31:0] data;
++    logic [15:0] result;
++    record_list_t got;
++    int a;
++    int channel;
++    bit following;
++    string outcome;
++
++    restart_scenario();
++    for (int p = 0; p < 12; p++) start_channel(fast_start(12 * (p % LANES) + p, 1));
++    wait_commands(12, 2.0e5, result);
++
++    // block 1 in full with run cleared in its passes, then block 2 lost in writing
++    wait_block(1);
++    #1.0;
++    for (int p = 0; p < 12; p++) begin
++      a = newest_assignment(12 * (p % LANES) + p);
++      if (references[a] == null) begin
++        fail($sformatf("channel %0d has no reference before the sweep", 12 * (p % LANES) + p));
++        return;
++      end
++      followed[p] = new references[a];
++    end
++    u_ring.write(REG_CONTROL, 32'h2);
++    wait_until(u_samples.block_time[1] + SWEEP_IDLE_NS);
++    rst_smp_n = 1'b0;
++    #1000.0;
++    rst_smp_n = 1'b1;
++    break_epochs();
++    u_ring.write(REG_CONTROL, 32'h3);
++
++    // Sweep
++    block = SWEEP_BLOCK;
++    for (int step = 0; step < SWEEP_STEPS; step++) begin
++      wait_block(block);
++      #1.0;
++      repeat (SWEEP_FIRST_EDGE + step) @(posedge clk_core);
++      #2.0;
++      fall[block] = $realtime - u_samples.block_time[block];
++      rst_smp_n = 1'b0;
++      #1000.0;
++      rst_smp_n = 1'b1;
++      break_epochs();
++      #1000.0;
++      u_ring.read(REG_BLOCK, data);
++      outcome = "was lost";
++      if (data == 32'(block + 1)) outcome = "completed";
++      $display("sweep step %0d: rst_smp_n fell %0.3f ns after the last sample of block %0d, which %s", step, fall[block],
++               block, outcome);
++      if (data == 32'(block + 1)) begin
++        swept.push_back(block);
++        block++;
++      end else if (data == 32'(block)) begin
++        // The samples after the reset take the number of the lost block, which the pins had
++        // already completed
++        u_samples.epoch_first_block[u_samples.epoch_first_block.size() - 1] = block;
++        u_samples.last_block = block - 1;
++      end else begin
++        fail($sformatf("BLOCK reads %0d after a sample reset that fell %0.3f ns after the last sample of block %0d; it counts blocks as they complete, also across a sample reset (Alness-TRK interface, Registers)",
++                       data, fall[block], block));
++        return;
++      end
++    end
++    if (swept.size() == 0) fail($sformatf("no block completed in %0d steps of the sweep", SWEEP_STEPS));
++
++    // The block after the sweep is processed
++    wait_block(block + 1);
++    #20000;
++    gather_block(block, after);
++
++    // A channel found to have processed a swept block is followed as it ran, so that a later
++    // fault is still found
++    for (int p = 0; p < 12; p++) begin
++      channel = 12 * (p % LANES) + p;
++      following = 1'b1;
++      foreach (swept[s]) begin
++        got = records_between(channel, swept[s], swept[s]);
++        if (got.size() == 0) continue;
++        gather_block(swept[s], samples);
++        processed = new followed[p];
++        processed.run_block(swept[s], samples);
++        if (same_records_between(got, processed, swept[s], swept[s])) begin
++          fail($sformatf("channel %0d processed block %0d on pass %0d, though rst_smp_n fell %0.3f ns after the block's last sample and before its passes began; every pass that starts after a sample reset runs with its channels loaded inactive (Alness-TRK specification, Resets)",
++                         channel, swept[s], p, fall[swept[s]]));
++          followed[p] = processed;
++        end else begin
++          fail($sformatf("channel %0d's records of block %0d, over which a sample reset fell, carry sums that neither the block's own samples nor a skipped block give; the ring's ports never touch the same word outside an overrun (Alness-TRK interface, Where requests meet)",
++                         channel, swept[s]));
++          following = 1'b0;
++          break;
++        end
++      end
++      if (!following) continue;
++
++      followed[p].run_block(block, after);
++      got = records_between(channel, SWEEP_BLOCK, block);
++      outcome = "as the reference gives them";
++      if (!same_records_between(got, followed[p], SWEEP_BLOCK, block)) outcome = "unlike the reference";
++      $display("pass %0d, channel %0d: %0d records of blocks %0d to %0d, %s", p, channel, got.size(), SWEEP_BLOCK, block,
++               outcome);
++      if (got.size() == 0)
++        fail($sformatf("channel %0d gave no record of blocks %0d to %0d, the sweep and the block after it", channel, SWEEP_BLOCK, block));
++      else if (!same_records_between(got, followed[p], SWEEP_BLOCK, block))
++        fail($sformatf("channel %0d's records of block %0d, the first after the sweep, are not those of a channel that skipped every block over which a sample reset fell; every pass that starts after a sample reset runs with its channels loaded inactive (Alness-TRK specification, Resets)",
++                       channel, block));
++    end
 +  endtask
