@@ -73,7 +73,8 @@ if {[dict size $leaves] == 0} {
   file copy -force $source_spef $out_spef
   puts "CLOCK SLEW no leaf to repair; database and parasitics passed on"
   puts [format "CLOCK SLEW took %d s" [expr {[clock seconds] - $block_start}]]
-  return
+  # The script is run, not sourced, so it ends here with the session
+  exit 0
 }
 
 # A buffer at the centre of each leaf's loads
