@@ -290,3 +290,12 @@ r20's. Its sign-off run failed only on a typical-corner clock slew at six pins, 
 instance of the fourth defect's cause was found by reasoning after the layout (``r23_eco2_new_layout.rst``). The same session rebuilt r20 on a new machine and got its
 ECO lines back exactly. Seven sentences of the specification and interface that misstated or
 left open what the RTL does were corrected at the same time.
+
+The open instance of the fourth defect's cause, a restart that meets a completed block before
+its take, was mended with one flop that marks the waiting block, and its test sweeps ten sample
+resets one core cycle apart across such a completion; in the bench's clock phases one step of
+the ten lands in the window, and the unmended scheduler fails there. r23's clock slew turned out
+to be wire, not drive: the leaf's buffer was already the largest, 250 um from its flops. The ECO
+variant therefore gained a stage that buffers such a leaf at the centre of its loads, which took
+r23's worst pin from 156 to 130 ps on a copy. The new layout, r24, came out of routing with every
+clock pin under 72 ps at the typical corner, so the stage left it alone; its timing ECO had not ended when the work was landed (``r24_eco2_waiting_block.rst``).

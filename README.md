@@ -22,7 +22,7 @@ by `make eco2-src`. `runs/index.rst` holds the run table and `runs/narrative.rst
 ECO 2 (`signoff/alness_trk_eco2.toml`) is the design to hand over. It is register map
 revision 2 with the mends of five functional defects of release 1.2 (design review rows F1
 to F4 and D2), laid out anew as r23 by the release's own flow and scripts in the patched copy
-(`make eco2-eco`, `runs/r23_eco2_new_layout.rst`). Its full sign-off run (`signoff run signoff/alness_trk_eco2.toml --record`) passed 29 checks and failed one: the clock slew at the typical corner is 156 ps against 150 on 6 of 11,338 clock pins, the flops of `u_nav_store`'s read data behind `g_nav`, so ECO 2 is not signed off (row in `signoff/pending`). A further instance of the fourth defect's cause, found by reasoning after r23 was laid out, is not mended (under Open). It is not yet a release: no
+(`make eco2-eco`, `runs/r23_eco2_new_layout.rst`). Its full sign-off run (`signoff run signoff/alness_trk_eco2.toml --record`) passed 29 checks and failed one: the clock slew at the typical corner is 156 ps against 150 on 6 of 11,338 clock pins, the flops of `u_nav_store`'s read data behind `g_nav`, so ECO 2 is not signed off (row in `signoff/pending`). A further instance of the fourth defect's cause, found by reasoning after r23 was laid out, is now mended in the patch (c37931c) and tested by the bench (f32f37b), and the flow gained a typical-corner clock slew stage (ff9769b, 9751abb); neither is in r23's layout, and the new layout, r24, had not finished at this landing (its timing ECO was in its second round). It is not yet a release: no
 clean-checkout `make signoff` and no `signoff run --release` have been run on it, so it has no
 tag.
 
@@ -48,7 +48,7 @@ r20's routed database that brings register map revision 2. Both were signed off 
 | `clk_core` insertion and skew | at most 2.7 ns, 0.6 ns | 2.178 to 2.576 ns, 0.397 ns | 2.185 to 2.589 ns, 0.403 ns (region report); clock slew at the typical corner 156 ps against 150 on 6 pins (fails) |
 | `clk_core` flops behind a regional gate | at least 90% | 97.0% (10,348 of 10,672), every macro clock pin | 97.0% (10,352 of 10,677), every macro clock pin |
 | Gate enable setup | met | +5.535 ns or more (`g_bsync`) | +5.356 ns or more (`g_bsync`) |
-| Idle standard-cell power | at most 15% of full load | 11.20% (7.78 of 69.46 mW) | not measured: the region report's power replay had not ended at landing; full load 59.07 mW in the sign-off command's power check |
+| Idle standard-cell power | at most 15% of full load | 11.20% (7.78 of 69.46 mW) | 10.46% (7.13 of 68.21 mW), `make eco2-region-report` on r23 |
 | Static IR drop | at most 3% per rail | 0.043% (0.516 mV) | 0.054% (0.651 mV, VSS) |
 | Routing, DRC and LVS | clean | 0 router violations, DRC and LVS clean | 0 overflow, 0 router violations, DRC (590 rules) and LVS clean |
 | Five defects of release 1.2 | each test fails on release 1.2 and passes on the mend | present | mended; 4 faults caught by their runs, reset-load check 482 of 482 (470 fail on release 1.2) |
@@ -132,20 +132,32 @@ at 0880a8b.
 
 - **ECO 2's sign-off.** r23 fails the sign-off command's clock slew at the typical corner: 156 ps
   against 150 on 6 of 11,338 clock pins, the read-data flops of `u_nav_store` behind `g_nav`
-  (`signoff/pending`). Setup, hold and the slow corner's slew pass. A round of the timing ECO that
-  sizes up that leaf's clock buffer is the next step, and then the sign-off run again.
-- **A further instance of the fourth defect's cause.** A sample restart that comes in the few
-  cycles between a block's completion and its take does not mute that block's passes, since
-  `dropping` is set only while a block is active. If the block lies in the low ring words, its
-  passes can read words that the restarted writer rewrites. This was found by reasoning in a
-  second implementation of the mends after r23 was laid out. It is not mended in r23 and no test
-  reaches it.
+  (`signoff/pending`). Setup, hold and the slow corner's slew pass. That leaf's driver is already
+  an sg13g2_buf_16, about 250 um from its flops behind 0.19 pF of wire, so the flow's ECO variant
+  now begins with `flow/clock_slew.tcl`: a buffer at the centre of the loads of each leaf with a
+  pin over 135 ps at the typical corner, then the timing ECO. On a copy of r23's routed database
+  it buffered two leaves of `g_nav` (156.0 and 147.5 ps) and left the worst clock pin at 130.2 ps,
+  with no open, antenna or routing violation (19 min at 4 threads). The new layout r24 (the
+  mends below, laid out by `make eco2-eco`) had reached the timing ECO at this landing: its worst
+  typical clock pin read 71.9 ps after routing, so the stage passed it on unchanged. Its timing
+  ECO went from -0.694 ns of slow setup to -0.204 ns in its first round (fast hold +0.032 ns,
+  0 routing violations), and the landing stopped its second round
+  (`runs/r24_eco2_waiting_block.rst`). Rerunning `make eco2-eco`, then the sign-off run and the
+  project's checks, is next; `signoff/pending`'s row stays r23's until then.
+- **The waiting block at a sample restart (mended, not laid out).** A sample restart that came in
+  the few cycles between a block's completion and its take from idle left that block's passes
+  unmuted, since `dropping` was set only while a block was active, and its passes could read ring
+  words that the restarted writer rewrites. The restart now marks a waiting block
+  (`drop_waiting`), and its take starts every pass muted (c37931c). `reset_smp`'s new sweep of ten
+  sample resets one `clk_core` period apart across such a completion fails on the unmended RTL at
+  one step (the fault `eco2_waiting_block_not_dropped`) and passes on the mend; the bench passes
+  17 of 17 on the copy and on the four-lane copy. Only one step of the ten falls in the window,
+  so the test depends on the bench's fixed clock phases. r23 does not have the mend.
 - **A start muted by a restart.** A channel started at a prefetch that a restart then mutes keeps
   an unfilled delay line, which its next prefetch restores as filled. Only the first code period
   after a start is affected, and it is counted but never sent (reasoning, no test).
-- **Idle power of r23.** The region report's clock part passed (insertion 2.185 to 2.589 ns, skew
-  0.403 ns, 97.0% gated, enables +5.356 ns), but its idle power replay had not ended when this was
-  written, so r23's idle ratio is not measured.
+- **Idle power of r23.** Measured after the last landing by the same `make eco2-region-report`:
+  10.46% (7.13 of 68.21 mW), within 15%, with the report passing. r24's is not measured yet.
 - **Derivative's layout.** r22's global route overflowed by 1,731, 974 of it over the histogram,
   which stands upright between the lanes and the east end. With the histogram buried against
   the east wall the same netlist overflowed by 156, but that layout breaks the pin-channel rule
@@ -182,7 +194,13 @@ at 0880a8b.
   draw, is argued in `runs/r21_eco1_register_map_rev2.rst` as showing at no port (no proof).
   On ECO 2's copy (CI at 0880a8b) 19 survives, and 96, 98, 105 and 107 in control, the same
   changes as r21's 95, 97, 104 and 106; 4 was set aside there. None has a better test yet. The
-  bars pass.
+  bars pass. A scratch study on r23's draw (numbers 19, 97, 99, 106 and 108 there, nothing of
+  it committed) ran all 12 bench runs with each mutant and compared the port traces: 97, 99 and
+  106 left them identical; 19 holds `g_nav` open and moves a few wipe records one `clk_core`
+  cycle earlier with the same contents, which no document bounds; 108 stops every run on the
+  state memory wrapper's gate assertion, which mutant runs do not carry. The only other view of
+  19, 97 and 108 is a gate enable inside the design, which the bench does not reach, since
+  gate-level runs share it.
 - **Idle power at 48 channels.** The releases' ratio is measured with the workload's 36
   channels. The derivative's workload carries 48 and prints its windows, but without a routed
   layout its ratio has not been measured.
@@ -245,7 +263,11 @@ or an unconnected supply fails it), the floorplan and scan target check and its 
 `signoff run --early` on the placed database, and the four-state and scan shift simulations
 with their bad inputs. For ECO 2 it also runs the reset-load check and its bad input, and
 the open-net check's bad input once. `.ci/run` from a clean clone of 9029343 with an empty HOME
-passed here in 16 min 12 s on 15 cores. The checks of the derivative's routed layout are made the
+passed here in 16 min 12 s on 15 cores. From a clean clone of 9751abb, run beside r24's timing
+ECO and a Verilator build, it took 31 min 32 s and failed one bar: the derivative's control
+mutants, 13 of 20 against 14, where mutants 101 and 102 (the same changes that the uncontended
+runs set aside or proved equivalent) left empty proof logs. It was not repeated on an idle
+machine before this landing. The checks of the derivative's routed layout are made the
 same way into `build/l4/` (`make l4-scan-shift-final`, `make l4-views`, `make l4-views-check`,
 `make l4-region-report`, `make l4-power-sources`); there is no routed layout yet.
 
