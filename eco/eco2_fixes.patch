@@ -391,7 +391,7 @@ index 6da9c18..893bc92 100644
      case (test_name)
        "workload":    run_workload();
 diff --git a/tb/alness_trk_tb_runs.svh b/tb/alness_trk_tb_runs.svh
-index d75304e..7d80946 100644
+index d75304e..a9d810b 100644
 --- a/tb/alness_trk_tb_runs.svh
 +++ b/tb/alness_trk_tb_runs.svh
 @@ -545,6 +545,12 @@
@@ -420,7 +420,7 @@ index d75304e..7d80946 100644
    endtask
  
    // Pull-in from Doppler errors, starts naming a block, late and invalid starts
-@@ -1835,3 +1847,497 @@
+@@ -1835,3 +1847,500 @@
      #20000.0;
      common_checks(1'b0);
    endtask
@@ -769,9 +769,12 @@ index d75304e..7d80946 100644
 +  // the engine idle, so the new block 2 starts at ring word 0 and completes at rest. Each step
 +  // of the sweep lets rst_smp_n fall one clk_core period later after the last sample of the
 +  // block that completes next. That block is either lost in writing or dropped, and both leave
-+  // the engine idle for the next step. The restart meets the take in a window of a few cycles
-+  // whose place against the pins moves with the phase of clk_smp against clk_core, so the
-+  // sweep reaches past it on both sides, and its last step still falls before pass 0 begins.
++  // the engine idle for the next step, whose block lies in words 0 to 255 again.
++  //
++  // The restart meets a waiting block only in a window of a few clk_core cycles, and where the
++  // window lies against the last sample moves by up to a cycle with the phase of clk_smp
++  // against clk_core, which differs from block to block. The first steps therefore lose their
++  // block and the last ones fall after the take, but still well before pass 0 begins.
 +  localparam longint SWEEP_BLOCK = 2;
 +  localparam realtime SWEEP_IDLE_NS = 225000.0;
 +  localparam int SWEEP_FIRST_EDGE = 42;

@@ -19,13 +19,19 @@ The change
   after the last sample of the block that completes next. Each leaves the engine idle for the
   next step, whether the block was lost in writing or dropped. Every channel, one on each pass
   position, must give the records of a channel that skipped every block over which a reset
-  fell. In the bench's clock phases steps 0 to 5 fell before the completion (block lost),
-  step 6 (385.5 ns after the block's last sample) in the window, and steps 7 to 9 after the take.
+  fell. The steps fall on ``clk_core`` edges 42 to 51 after the block's last sample (351.0 to
+  422.2 ns). Steps 0 to 3 fell before the completion (block lost), step 4 (384.2 ns) in the
+  window, which a scratch probe put at two cycles (the restart seen one or two cycles after the
+  completion, the take three cycles after it), and steps 5 to 9 after the take.
 - Fault ``eco2_waiting_block_not_dropped`` of ``signoff/alness_trk_eco2.toml``: the take
-  without the mark. ``signoff run --only bench`` on the mended copy passed 17 of 17 (177 s); on
-  the copy with the fault applied ``reset_smp`` failed at step 6: channel 0 processed block 2 on
-  pass 0, and channels 13, 26, 3 and the rest gave records that neither the block's samples nor
-  a skipped block give. The four-lane copy's bench also passed 17 of 17.
+  without the mark. ``signoff run --only bench`` on the mended copy passed 17 of 17; with the
+  fault applied ``reset_smp`` failed at step 4 with 12 errors: channel 0 processed block 2 on
+  pass 0, and the eleven other channels gave records that neither the block's samples nor a
+  skipped block give. ``--only faults`` caught 6 of 6 (2019 s, on a loaded machine). reset_smp
+  now ends at 17.92 ms of simulated time (watchdog 20 ms), 1 s more wall time than before.
+  The four-lane copy's bench also passed 17 of 17. A draft of the test with the steps two
+  edges earlier (334.4 ns on) hit the window at its step 6 and failed the same way; the figures
+  in the commit that added the test are that draft's.
 - ``flow/clock_slew.tcl`` (ff9769b, 9751abb) runs first in the ECO variant: at the typical
   corner, on the flow's extraction, each clock leaf with a register pin over 135 ps gets an
   sg13g2_buf_16 at the centre of its loads; only the new buffers are legalized and only the
