@@ -266,8 +266,9 @@ the open-net check's bad input once. `.ci/run` from a clean clone of 9029343 wit
 passed here in 16 min 12 s on 15 cores. From a clean clone of 9751abb, run beside r24's timing
 ECO and a Verilator build, it took 31 min 32 s and failed one bar: the derivative's control
 mutants, 13 of 20 against 14, where mutants 101 and 102 (the same changes that the uncontended
-runs set aside or proved equivalent) left empty proof logs. It was not repeated on an idle
-machine before this landing. The checks of the derivative's routed layout are made the
+runs set aside or proved equivalent) left empty proof logs. The derivative's mutants check alone, run again in that clone on the
+otherwise idle machine, passed both bars (12 min; 102 proved, 101 still a survivor). The whole
+`.ci/run` was not repeated before this landing. The checks of the derivative's routed layout are made the
 same way into `build/l4/` (`make l4-scan-shift-final`, `make l4-views`, `make l4-views-check`,
 `make l4-region-report`, `make l4-power-sources`); there is no routed layout yet.
 
