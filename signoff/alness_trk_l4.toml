@@ -3,7 +3,12 @@
 # sources join the include list once make l4-power-sources has read its routed database.
 include = ["signoff/alness_trk_l4.limits.toml"]
 design = "build/l4/design.json"
-patience = 4
+# Every tool's time-out at eight times its default. At four, the mutants check could not decide in
+# time that control mutant 102 (the case match of ME_WB_CHECK stuck at 1 in u_scheduler.wb_ok)
+# changes no output, on the loaded CI machine at 5b88f83 and in two loaded local runs, and left
+# it a survivor, which took the control draw to 13 of 20 against a bar of 14. At eight the same
+# check, run beside the ECO 2 sign-off run, proved it equivalent and caught 14 of 20.
+patience = 8
 
 [files]
 synth = "build/l4/flow/results/ihp-sg13g2/alness_trk_l4/base/1_3_synth.v"
