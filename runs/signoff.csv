@@ -46,16 +46,16 @@ alness_trk_eco2,bench_load_end_ns,4.75052e+06
 alness_trk_eco2,bench_load_start_ns,500581
 alness_trk_eco2,bench_pass_cycles,2056
 alness_trk_eco2,bench_swap_cycles,11
-alness_trk_eco2,cell_area_um2,1.56101e+06
+alness_trk_eco2,cell_area_um2,1.56205e+06
 alness_trk_eco2,core_area_um2,4.55524e+06
 alness_trk_eco2,die_area_um2,4.59517e+06
 alness_trk_eco2,excepted_endpoints,4164
 alness_trk_eco2,exceptions,14
-alness_trk_eco2,hold_slack_ns,0.034284
+alness_trk_eco2,hold_slack_ns,0.028954
 alness_trk_eco2,max_delays_ns,8
 alness_trk_eco2,period_ns,8.333
-alness_trk_eco2,power_mw,59.0665
-alness_trk_eco2,setup_slack_ns,0.127872
-alness_trk_eco2,synth_cells,73215
-alness_trk_eco2,timed_endpoints,50390
-alness_trk_eco2,wire_length_um,5.22464e+06
+alness_trk_eco2,power_mw,59.2151
+alness_trk_eco2,setup_slack_ns,0.13471
+alness_trk_eco2,synth_cells,72755
+alness_trk_eco2,timed_endpoints,50395
+alness_trk_eco2,wire_length_um,5.25317e+06
