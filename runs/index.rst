@@ -236,11 +236,11 @@ what each decided, in `narrative.rst`.
      - 73,215 synthesized cells; 43 chains of 11,338 flops; 59.07 mW on the workload; IR drop 0.054%; clk_core insertion 2.185 to 2.589 ns
      - `r23_eco2_new_layout.rst`
    * - r24
-     - ECO 2 with the waiting block's mend (``drop_waiting``), laid out anew by ``make eco2-eco``, whose ECO variant now starts with the typical-corner clock slew stage
-     - -0.204 after ECO round 1 (-0.694 before); round 2 stopped
-     - -0.534 after round 1
-     - +0.032 (fast) after round 1
+     - ECO 2 with the waiting block's mend (``drop_waiting``), laid out anew by ``make eco2-eco``, whose ECO variant now starts with the typical-corner clock slew stage; then the sign-off command's full run of ``signoff/alness_trk_eco2.toml`` with --record
+     - +0.135 at sign-off (-0.694 before the ECO; three rounds)
+     - 0.000 at sign-off
+     - +0.029 (fast) at sign-off
      - 0 (7,036,531 um)
-     - 0 routing violations after round 1; sign-off not run
-     - worst typical register clock pin 71.9 ps after routing (no leaf buffered)
+     - 0 router violations in the route and the ECO; DRC and LVS clean; SIGNOFF PASS, 30 checks
+     - 72,755 synthesized cells; 43 chains of 11,339 flops; 59.22 mW on the workload; IR drop 0.053%; typical-corner clock slew 71.2 ps (no leaf buffered); clk_core insertion 2.255 to 2.555 ns, skew 0.300 ns; idle ratio 10.30%
      - `r24_eco2_waiting_block.rst`

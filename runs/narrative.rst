@@ -298,4 +298,11 @@ the ten lands in the window, and the unmended scheduler fails there. r23's clock
 to be wire, not drive: the leaf's buffer was already the largest, 250 um from its flops. The ECO
 variant therefore gained a stage that buffers such a leaf at the centre of its loads, which took
 r23's worst pin from 156 to 130 ps on a copy. The new layout, r24, came out of routing with every
-clock pin under 72 ps at the typical corner, so the stage left it alone; its timing ECO had not ended when the work was landed (``r24_eco2_waiting_block.rst``).
+clock pin under 72 ps at the typical corner, so the stage left it alone. Its timing ECO needed
+three rounds: the second met the worst path better but left more endpoints failing once its
+nets were routed, and the third met both corners. The sign-off run then passed every check,
+and ECO 2 was signed off on r24 (``r24_eco2_waiting_block.rst``).
+
+The derivative's control mutants sit exactly at their bar, and one of them is proved equivalent
+only if its proof has time; under CI's load it did not, and CI failed. The derivative's
+configuration now gives its tools twice the time.

@@ -8,7 +8,7 @@ loops and sends 128-bit measurement records on a 64-bit stream. Registers are re
 the chip's 20 MHz register ring. The block has eight SRAM macros, three asynchronous clocks
 (`clk_core`, `clk_smp`, `clk_ring`) and two modes (`func`, `shift`).
 
-![Routed layout of r23, ECO 2 laid out anew, signal and clock wires](runs/r23_routed.png)
+![Routed layout of r24, ECO 2 laid out anew, signal and clock wires](runs/r24_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the chip-level notes in
@@ -19,48 +19,52 @@ by `make eco2-src`. `runs/index.rst` holds the run table and `runs/narrative.rst
 
 ## Status
 
-ECO 2 (`signoff/alness_trk_eco2.toml`) is the design to hand over. It is register map
-revision 2 with the mends of five functional defects of release 1.2 (design review rows F1
-to F4 and D2), laid out anew as r23 by the release's own flow and scripts in the patched copy
-(`make eco2-eco`, `runs/r23_eco2_new_layout.rst`). Its full sign-off run (`signoff run signoff/alness_trk_eco2.toml --record`) passed 29 checks and failed one: the clock slew at the typical corner is 156 ps against 150 on 6 of 11,338 clock pins, the flops of `u_nav_store`'s read data behind `g_nav`, so ECO 2 is not signed off (row in `signoff/pending`). A further instance of the fourth defect's cause, found by reasoning after r23 was laid out, is now mended in the patch (c37931c) and tested by the bench (f32f37b), and the flow gained a typical-corner clock slew stage (ff9769b, 9751abb); neither is in r23's layout, and the new layout, r24, had not finished at this landing (its timing ECO was in its second round). It is not yet a release: no
-clean-checkout `make signoff` and no `signoff run --release` have been run on it, so it has no
-tag.
+ECO 2 (`signoff/alness_trk_eco2.toml`) is the design to hand over, and it is signed off. It is
+register map revision 2 with the mends of five functional defects of release 1.2 (design review
+rows F1 to F4 and D2) and of a further instance of the fourth defect's cause (a sample restart
+between a block's completion and its take, c37931c), laid out anew as r24 by the release's own
+flow and scripts in the patched copy (`make eco2-eco`, `runs/r24_eco2_waiting_block.rst`). Its
+full sign-off run (`signoff run signoff/alness_trk_eco2.toml -j 6 --record` at 8e4d14d) gave
+SIGNOFF PASS with 30 checks, and the project's checks passed on the same build. It is not yet a
+release: no clean-checkout `make signoff` and no `signoff run --release` have been run on it, so
+it has no tag. r23, the previous layout of ECO 2, failed the typical-corner clock slew and did
+not have the later mend. `signoff/pending` lists nothing.
 
 Release 1.1 (`signoff/alness_trk.toml`) is r20, the layout of the frozen RTL after its timing
 ECO, and release 1.2 (`signoff/alness_trk_eco1.toml`, tag `v1.2`) is r21, a functional ECO on
 r20's routed database that brings register map revision 2. Both were signed off and released
 (`runs/release_1_2.rst`). They keep the five defects, and `make signoff` no longer builds them.
 
-| Target | Limit | Release 1.2, r21 (ECO 1) | ECO 2, r23 |
+| Target | Limit | Release 1.2, r21 (ECO 1) | ECO 2, r24 |
 |---|---|---|---|
 | Pass, first sample to the next pass's first sample | at most 2,086 cycles | 2,056 | 2,056 |
 | Swap, last sample to the next pass's first sample | at most 40 cycles | 11 | 11 |
 | LANES nearest 31,000 cells | 3 to 5 | 3 (r01: 69,369 logic cells; 80,595 at 4) | 3 |
-| Synthesized cells, without the mapper's buffers | at most 1.5 x 62,000 | 73,059 (patched RTL) | 73,215 |
+| Synthesized cells, without the mapper's buffers | at most 1.5 x 62,000 | 73,059 (patched RTL) | 72,755 |
 | Die area (locked goal) | at most 4,595,200 um2 | 4,595,168 um2 (2625.60 x 1750.14 um) | the same |
 | Starting utilization, outline, keep-out | 52%, 1.5:1, 12% | 52.0%, 1.50:1, 12.00% | the same |
-| Scan chains | at most 300 flops, one domain each | 43 chains, 11,332 flops, at most 274, all shifted | 43 chains, 11,338 flops, at most 274, all shifted |
-| Coverage | 90% of lines and branches | 98.394%, 96.947% | 98.234%, 96.796% (the copy's bench) |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| Equivalence | every register proved | r21 netlist against the patched RTL's synthesis, 6 of 6 | final netlist against the patched RTL's synthesis, 6 of 6 (11,346 registers) |
-| Setup and hold | no negative slack | setup +0.0345 ns (slow); hold +0.053 ns (fast) | setup +0.128 ns (slow); hold +0.034 ns (fast) |
-| Slew, capacitance, fanout | within limits | all within; worst 277.1 fF of 300 | all within; worst 272.9 fF of 300; fanout 8 of 8 |
-| `clk_core` insertion and skew | at most 2.7 ns, 0.6 ns | 2.178 to 2.576 ns, 0.397 ns | 2.185 to 2.589 ns, 0.403 ns (region report); clock slew at the typical corner 156 ps against 150 on 6 pins (fails) |
-| `clk_core` flops behind a regional gate | at least 90% | 97.0% (10,348 of 10,672), every macro clock pin | 97.0% (10,352 of 10,677), every macro clock pin |
-| Gate enable setup | met | +5.535 ns or more (`g_bsync`) | +5.356 ns or more (`g_bsync`) |
-| Idle standard-cell power | at most 15% of full load | 11.20% (7.78 of 69.46 mW) | 10.46% (7.13 of 68.21 mW), `make eco2-region-report` on r23 |
-| Static IR drop | at most 3% per rail | 0.043% (0.516 mV) | 0.054% (0.651 mV, VSS) |
+| Scan chains | at most 300 flops, one domain each | 43 chains, 11,332 flops, at most 274, all shifted | 43 chains, 11,339 flops, at most 274, all shifted |
+| Coverage | 90% of lines and branches | 98.394%, 96.947% | 98.238%, 96.801% (the copy's bench) |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| Equivalence | every register proved | r21 netlist against the patched RTL's synthesis, 6 of 6 | final netlist against the patched RTL's synthesis, 6 of 6 (11,347 registers) |
+| Setup and hold | no negative slack | setup +0.0345 ns (slow); hold +0.053 ns (fast) | setup +0.135 ns (slow); hold +0.029 ns (fast) |
+| Slew, capacitance, fanout | within limits | all within; worst 277.1 fF of 300 | all within; worst 256.9 fF of 300; fanout 8 of 8; clock slew at the typical corner 71.2 ps of 150 |
+| `clk_core` insertion and skew | at most 2.7 ns, 0.6 ns | 2.178 to 2.576 ns, 0.397 ns | 2.255 to 2.555 ns, 0.300 ns (region report) |
+| `clk_core` flops behind a regional gate | at least 90% | 97.0% (10,348 of 10,672), every macro clock pin | 97.0% (10,353 of 10,678), every macro clock pin |
+| Gate enable setup | met | +5.535 ns or more (`g_bsync`) | +5.242 ns or more (`g_bsync`) |
+| Idle standard-cell power | at most 15% of full load | 11.20% (7.78 of 69.46 mW) | 10.30% (7.04 of 68.39 mW) |
+| Static IR drop | at most 3% per rail | 0.043% (0.516 mV) | 0.053% (0.637 mV, VSS) |
 | Routing, DRC and LVS | clean | 0 router violations, DRC and LVS clean | 0 overflow, 0 router violations, DRC (590 rules) and LVS clean |
-| Five defects of release 1.2 | each test fails on release 1.2 and passes on the mend | present | mended; 4 faults caught by their runs, reset-load check 482 of 482 (470 fail on release 1.2) |
+| Five defects of release 1.2 | each test fails on release 1.2 and passes on the mend | present | mended; 5 faults caught by their runs (four scheduler rules and the waiting block), reset-load check 482 of 482 (470 fail on release 1.2) |
 
 The release 1.2 figures are from r21's full sign-off run with `--record` and its project checks
 (`runs/r21_eco1_register_map_rev2.rst`), repeated figure for figure by the clean-checkout
-`make signoff` at fb07996 (`runs/release_1_2.rst`). The ECO 2 figures are from r23's full
-sign-off run with `--record` at 613e0f2 (rows committed at 0da2aae; the layout is of the patch as
-committed at 3839542, unchanged since) and from the clock part of `make eco2-region-report`,
+`make signoff` at fb07996 (`runs/release_1_2.rst`). The ECO 2 figures are from r24's full
+sign-off run with `--record` at 8e4d14d (rows committed at 01b2d5f; the patch's RTL is
+that of c37931c, unchanged since) and from `make eco2-region-report`,
 `make eco2-scan-shift-final`, `make eco2-check-floorplan`, `make eco2-fourstate`,
-`make eco2-reset-loads` and `make eco2-views-check` on the same build; coverage and mutants
-from CI's groups on the copy at 0880a8b. The idle ratio is measured with the workload's 36
+`make eco2-reset-loads` and `make eco2-views-check` on the same build at 5b88f83, whose later
+commits change no file of the copy's design, bench or flow. The idle ratio is measured with the workload's 36
 channels. All figures read the slow corner with the constraints' 5% derate and the sign-off
 capacitance scaling of x1.12 unless noted.
 
@@ -91,12 +95,18 @@ at 0880a8b.
 
 ### Closed
 
-- ECO 2, the mends of five functional defects of release 1.2, as `eco/eco2_fixes.patch` on
-  revision 2, laid out anew as r23: the sign-off command passed 29 of its 30 checks that apply, all but the typical-corner clock slew (156 ps against 150 on 6 pins), and the project's checks that ended passed (floorplan, four-state, scan shift through 43 chains, reset loads and its bad input, views read back, and the region report's clock part); the region report's idle power replay had not ended at landing. The bench's `reassign` and `reset_smp`
-  runs test the four scheduler rules, each with its mend undone alone as a fault that the run
-  catches, and `make eco2-reset-loads` judges the fifth (`make eco2-reset-loads-bad` shows it
+- ECO 2, the mends of five functional defects of release 1.2 and of a sample restart between a
+  block's completion and its take, as `eco/eco2_fixes.patch` on revision 2, laid out anew as
+  r24: SIGNOFF PASS with 30 checks (`signoff run signoff/alness_trk_eco2.toml -j 6 --record`
+  at 8e4d14d), and the project's checks passed on the same build (floorplan, four-state, scan
+  shift through 43 chains, reset loads and its bad input, views written and read back, and the
+  region report). The timing ECO took three rounds (-0.694 ns before; +0.135 ns slow setup and
+  +0.032 ns fast hold after). The typical-corner clock slew that r23 failed is 71.2 ps of 150,
+  with no leaf buffered by the new clock slew stage. The bench's `reassign` and `reset_smp`
+  runs test the scheduler rules, each mend undone alone as a fault that its run catches (5 of
+  5), and `make eco2-reset-loads` judges the reset loads (`make eco2-reset-loads-bad` shows it
   failing on release 1.2's loads). The four-lane derivative's patch applies on top of it, and
-  its bench passes all 17 items (`runs/r23_eco2_new_layout.rst`).
+  its bench passes all 17 items (`runs/r24_eco2_waiting_block.rst`).
 - The documents state seven behaviours of the RTL that they had stated wrongly or left open:
   bit sync's lock dump and bin scan, a start's hold of the command register (up to 350
   cycles) and its completion after the write response, `WAIT_MAX`'s wrap and its blocks,
@@ -130,41 +140,29 @@ at 0880a8b.
 
 ### Open
 
-- **ECO 2's sign-off.** r23 fails the sign-off command's clock slew at the typical corner: 156 ps
-  against 150 on 6 of 11,338 clock pins, the read-data flops of `u_nav_store` behind `g_nav`
-  (`signoff/pending`). Setup, hold and the slow corner's slew pass. That leaf's driver is already
-  an sg13g2_buf_16, about 250 um from its flops behind 0.19 pF of wire, so the flow's ECO variant
-  now begins with `flow/clock_slew.tcl`: a buffer at the centre of the loads of each leaf with a
-  pin over 135 ps at the typical corner, then the timing ECO. On a copy of r23's routed database
-  it buffered two leaves of `g_nav` (156.0 and 147.5 ps) and left the worst clock pin at 130.2 ps,
-  with no open, antenna or routing violation (19 min at 4 threads). The new layout r24 (the
-  mends below, laid out by `make eco2-eco`) had reached the timing ECO at this landing: its worst
-  typical clock pin read 71.9 ps after routing, so the stage passed it on unchanged. Its timing
-  ECO went from -0.694 ns of slow setup to -0.204 ns in its first round (fast hold +0.032 ns,
-  0 routing violations), and the landing stopped its second round
-  (`runs/r24_eco2_waiting_block.rst`). Rerunning `make eco2-eco`, then the sign-off run and the
-  project's checks, is next; `signoff/pending`'s row stays r23's until then.
-- **The waiting block at a sample restart (mended, not laid out).** A sample restart that came in
-  the few cycles between a block's completion and its take from idle left that block's passes
-  unmuted, since `dropping` was set only while a block was active, and its passes could read ring
-  words that the restarted writer rewrites. The restart now marks a waiting block
-  (`drop_waiting`), and its take starts every pass muted (c37931c). `reset_smp`'s new sweep of ten
-  sample resets one `clk_core` period apart across such a completion fails on the unmended RTL at
-  one step (the fault `eco2_waiting_block_not_dropped`) and passes on the mend; the bench passes
-  17 of 17 on the copy and on the four-lane copy. Only one step of the ten falls in the window,
-  so the test depends on the bench's fixed clock phases. r23 does not have the mend.
+- **The waiting block's test.** `reset_smp`'s sweep of ten sample resets one `clk_core` period
+  apart across a block's completion hits the two-cycle window at one step (step 4) in the bench's
+  fixed clock phases; steps 0 to 3 lose the block and 5 to 9 fall after the take. The test writes
+  the sample driver's first and last block directly, and its check after the sweep reads only
+  two records of each channel.
 - **A start muted by a restart.** A channel started at a prefetch that a restart then mutes keeps
   an unfilled delay line, which its next prefetch restores as filled. Only the first code period
   after a start is affected, and it is counted but never sent (reasoning, no test).
-- **Idle power of r23.** Measured after the last landing by the same `make eco2-region-report`:
-  10.46% (7.13 of 68.21 mW), within 15%, with the report passing. r24's is not measured yet.
 - **Derivative's layout.** r22's global route overflowed by 1,731, 974 of it over the histogram,
   which stands upright between the lanes and the east end. With the histogram buried against
   the east wall the same netlist overflowed by 156, but that layout breaks the pin-channel rule
   of design review row L1. The layout and the histogram's supply connection are the next
   change. Nothing after global routing has run for the derivative, so release 2.0 is open.
-- **Derivative's mutants.** Survivors 4, 19, 21 (`u_dump_arbiter.holding` inverted), 91, 96, 98,
-  106 and 108 have no better test yet. The bars pass.
+- **Derivative's mutants.** The derivative's draw catches 27 of 30 and 14 of 20 in control,
+  exactly its control bar. Survivors 4, 19, 21 (`u_dump_arbiter.holding` inverted), 91, 97, 99,
+  101, 107 and 109 have no better test. Control mutant 102 is proved equivalent only when the
+  proof has time: at `patience = 4` it stayed undecided under load (CI at 5b88f83 failed at 13
+  of 20), so the derivative's configuration now sets `patience = 8`, with which a run beside the
+  ECO 2 sign-off run proved it (a366f3f). Survivor 91 (lane 3's `shadow_fresh` stuck at 0 in
+  `prefetch_direct`, only in the derivative's draw) was probed with a scratch reassignment of
+  lane 3's first channel over a resident one: the bench passed with the mutant on, since the
+  restore that it forces only reads the old delay word, which `live_unfilled` then ignores. The
+  probe is not kept.
 - **Derivative's bench.** The slowest back-end case, a wipe at a bit end, is counted from the RTL
   (*Alness-TRK with four lanes*) but no run reaches it at four lanes with aligned epochs. The new
   check that every code period arrives has not been seen to fail on a bad design.
@@ -172,7 +170,7 @@ at 0880a8b.
   crosses the die twice in one cycle (`wb_sel` to `wb_data`). It met timing at placement but is
   not changed.
 - **ECO 2 as a release.** `make signoff` now builds ECO 2 alone, and it has not yet been run from
-  a clean checkout, nor `signoff run --release` on r23. `make signoff` does not yet build the
+  a clean checkout, nor `signoff run --release` on r24. `make signoff` does not yet build the
   derivative. ECO 1's script and targets (`flow/eco1.tcl`, `make eco1`) and release 1.1's
   layout are outside `make signoff` and CI, and run at the tag `v1.2`.
 - **ECO 2's tests.** Defect 4's check that each channel's records after the reset are those of
@@ -192,8 +190,9 @@ at 0880a8b.
   4 (`trk_wipe.sv:89`), 19 (`req_nav` stuck at 1), and 95, 97, 104 and 106 in control, the
   last five argued in e6e3164 and 6055408 as showing at no port. Mutant 4, new to this
   draw, is argued in `runs/r21_eco1_register_map_rev2.rst` as showing at no port (no proof).
-  On ECO 2's copy (CI at 0880a8b) 19 survives, and 96, 98, 105 and 107 in control, the same
-  changes as r21's 95, 97, 104 and 106; 4 was set aside there. None has a better test yet. The
+  In r24's sign-off run 4 and 19 survive, and 96, 98, 105 and 107 in control, the same
+  changes as r21's 95, 97, 104 and 106 (in CI's run at 0880a8b 4 was set aside). None has a
+  better test yet. The
   bars pass. A scratch study on r23's draw (numbers 19, 97, 99, 106 and 108 there, nothing of
   it committed) ran all 12 bench runs with each mutant and compared the port traces: 97, 99 and
   106 left them identical; 19 holds `g_nav` open and moves a few wipe records one `clk_core`
@@ -211,11 +210,11 @@ at 0880a8b.
 - **Antennas, stricter reading.** A stricter copy of the kit's antenna deck, which credits a
   diffusion only once the metal up to the judged layer joins it, shows two released gate inputs
   at ratios 200.38 and 200.48 of 200 on both r20 and r21 (`runs/r21_eco1_register_map_rev2.rst`).
-  The kit's deck, as sign-off runs it, passes. Not repaired, and not read on r23.
+  The kit's deck, as sign-off runs it, passes. Not repaired, and not read on r23 or r24.
 - **Faults in CI.** CI does not run the faults check, since it copies the build while CI's
   flow writes into it. `make signoff` and the release runs do.
 - **DRC scope and fill.** Sign-off leaves out the kit's extra rules. They passed once on
-  r20's GDS (862 rules, 105 min) and once on r21's (121 min), and have not been run on r23's. The block has no fill, and the
+  r20's GDS (862 rules, 105 min) and once on r21's (121 min), and have not been run on r23's or r24's. The block has no fill, and the
   kit's density rules fail 14 minimums on r20's GDS; the figures for the chip's fill are in
   `doc/integration.rst`.
 
@@ -262,13 +261,11 @@ with its checks (an unconstrained endpoint, a constraint that matches nothing, a
 or an unconnected supply fails it), the floorplan and scan target check and its bad input,
 `signoff run --early` on the placed database, and the four-state and scan shift simulations
 with their bad inputs. For ECO 2 it also runs the reset-load check and its bad input, and
-the open-net check's bad input once. `.ci/run` from a clean clone of 9029343 with an empty HOME
-passed here in 16 min 12 s on 15 cores. From a clean clone of 9751abb, run beside r24's timing
-ECO and a Verilator build, it took 31 min 32 s and failed one bar: the derivative's control
-mutants, 13 of 20 against 14, where mutants 101 and 102 (the same changes that the uncontended
-runs set aside or proved equivalent) left empty proof logs. The derivative's mutants check alone, run again in that clone on the
-otherwise idle machine, passed both bars (12 min; 102 proved, 101 still a survivor). The whole
-`.ci/run` was not repeated before this landing. The checks of the derivative's routed layout are made the
+the open-net check's bad input once. `.ci/run` from a clean clone of 01b2d5f with an empty HOME
+passed here in 17 min 19 s on 15 cores, run beside ECO 2's region report (its idle power replay
+at 4 threads); the derivative's control mutants caught 14 of 20 there, with 102 proved
+equivalent. CI at 5b88f83 had failed on that bar (13 of 20, 102 undecided) before the
+derivative's configuration went to `patience = 8`. The checks of the derivative's routed layout are made the
 same way into `build/l4/` (`make l4-scan-shift-final`, `make l4-views`, `make l4-views-check`,
 `make l4-region-report`, `make l4-power-sources`); there is no routed layout yet.
 
