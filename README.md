@@ -173,6 +173,11 @@ at 0880a8b.
   a clean checkout, nor `signoff run --release` on r24. `make signoff` does not yet build the
   derivative. ECO 1's script and targets (`flow/eco1.tcl`, `make eco1`) and release 1.1's
   layout are outside `make signoff` and CI, and run at the tag `v1.2`.
+- **RTL runs from a random start.** A scratch run of the bench on the RTL with
+  `+verilator+rand+reset+2` stopped at about 5 us on `trk_sram_512x64`'s assertion that no access
+  follows a closed gate; it also does so without ECO 2's mends. The sign-off command's RTL runs
+  start from zeros, and its gate-level runs from random starts carry no RTL assertion and pass.
+  The cause was not looked into.
 - **ECO 2's tests.** Defect 4's check that each channel's records after the reset are those of
   the block processed or skipped did not fire on release 1.2, since channel 26's records from the
   rewritten words happened to equal the processed block's; the test fails there on its other
