@@ -137,3 +137,11 @@ and all 8 macro clock pins behind a regional gate, worst gate enable setup +5.24
 
 ``r24_routed.png`` is the final database (signal and clock wires), drawn by ``make
 picture-eco2``.
+
+Release bars
+------------
+
+``signoff run signoff/alness_trk_eco2.toml -j 6 --release`` at d96abde on the same build, from
+20:24 to 21:25: **SIGNOFF PASS**, 31 checks (record 22 of 22 against ``runs/signoff.csv``, faults
+6 of 6, goals 3 of 3), with frozen, rebuilt and levels not applicable. No clean-checkout
+``make signoff`` was run, so r24 is not tagged.

@@ -25,9 +25,10 @@ rows F1 to F4 and D2) and of a further instance of the fourth defect's cause (a 
 between a block's completion and its take, c37931c), laid out anew as r24 by the release's own
 flow and scripts in the patched copy (`make eco2-eco`, `runs/r24_eco2_waiting_block.rst`). Its
 full sign-off run (`signoff run signoff/alness_trk_eco2.toml -j 6 --record` at 8e4d14d) gave
-SIGNOFF PASS with 30 checks, and the project's checks passed on the same build. It is not yet a
-release: no clean-checkout `make signoff` and no `signoff run --release` have been run on it, so
-it has no tag. r23, the previous layout of ECO 2, failed the typical-corner clock slew and did
+SIGNOFF PASS with 30 checks, and the project's checks passed on the same build. `signoff run
+signoff/alness_trk_eco2.toml -j 6 --release` at d96abde on that build also gave SIGNOFF PASS (31
+checks, record 22 of 22, faults 6 of 6; 62 min). It is not yet a release: no clean-checkout
+`make signoff` has been run on it, so it has no tag. r23, the previous layout of ECO 2, failed the typical-corner clock slew and did
 not have the later mend. `signoff/pending` lists nothing.
 
 Release 1.1 (`signoff/alness_trk.toml`) is r20, the layout of the frozen RTL after its timing
@@ -170,7 +171,8 @@ at 0880a8b.
   crosses the die twice in one cycle (`wb_sel` to `wb_data`). It met timing at placement but is
   not changed.
 - **ECO 2 as a release.** `make signoff` now builds ECO 2 alone, and it has not yet been run from
-  a clean checkout, nor `signoff run --release` on r24. `make signoff` does not yet build the
+  a clean checkout; `signoff run --release` passed on r24 as built here (d96abde), not on a
+  clean checkout's build. `make signoff` does not yet build the
   derivative. ECO 1's script and targets (`flow/eco1.tcl`, `make eco1`) and release 1.1's
   layout are outside `make signoff` and CI, and run at the tag `v1.2`.
 - **RTL runs from a random start.** A scratch run of the bench on the RTL with
