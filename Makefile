@@ -199,17 +199,21 @@ CI_FLOW_ARGS = GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 ci:
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-parts FLOW_ARGS="$(CI_FLOW_ARGS)"
 
-ci-parts: model-tests vectors-check signoff-quick signoff-quick-eco2 signoff-quick-l4 ci-eco2 spef-opens-bad \
+ci-parts: model-tests vectors-check signoff-quick signoff-quick-eco3 signoff-quick-l4 ci-eco3 spef-opens-bad \
   l4-ci-derivative
 
-# ECO 2's flow through global placement with its checks, the four-state and scan shift simulations,
-# the reset-load check and their bad inputs, made in its copy as eco2-ci-release so that one make
-# runs its flow once, then signoff run --early on its placed database
-.PHONY: ci-release ci-eco2
+# ECO 3's flow through global placement with its checks, the four-state and scan shift simulations,
+# the reset-load check and their bad inputs, made in its copy as eco3-ci-release so that one make
+# runs its flow once, then signoff run --early on its placed database. ECO 2's (ci-eco2) is no
+# longer part of CI.
+.PHONY: ci-release ci-eco2 ci-eco3
 ci-release: ci-flow fourstate scan-shift scan-shift-bad fourstate-bad reset-loads reset-loads-bad
 
 ci-eco2: eco2-ci-release
 	signoff run signoff/alness_trk_eco2.toml --early $(ECO2_FLOW)/results/ihp-sg13g2/alness_trk/base/3_3_place_gp.odb
+
+ci-eco3: eco3-ci-release
+	signoff run signoff/alness_trk_eco3.toml --early $(ECO3_FLOW)/results/ihp-sg13g2/alness_trk/base/3_3_place_gp.odb
 
 # The derivative's flow through global placement with its checks, made as l4-ci-derivative, so
 # that one make runs its flow once
@@ -464,28 +468,29 @@ views-check-bad:
 	  grep "^FAIL" $(VIEWS_BAD_DIR)/check.log; echo "the views check rejected the missing arc, as expected"; \
 	else echo "the views check failed without naming the missing arc"; exit 1; fi
 
-# Sign-off from a clean checkout: ECO 2's layout, built by the release's flow in its copy, then the
+# Sign-off from a clean checkout: ECO 3's layout, built by the release's flow in its copy, then the
 # sign-off command (with --record, which writes its rows of runs/signoff.csv) in the background
 # while the project's own checks read the same databases. The checks are told that the layout is
 # built (SIGNOFF_BUILT), because the flow's final stage remakes its merged GDS at every call. Every
 # step runs even when one before it failed, and the run then fails at the end with a list of what
-# failed. The command's output goes to build/signoff_run_eco2.log. Releases 1.1 and 1.2 (r20 and
-# ECO 1 on it) are no longer built here: make signoff at the tag v1.2 builds and signs off both.
-SIGNOFF_CHECKS = eco2-check-floorplan eco2-fourstate eco2-scan-shift-final eco2-region-report eco2-views \
-  eco2-views-check eco2-reset-loads eco2-reset-loads-bad
+# failed. The command's output goes to build/signoff_run_eco3.log. Releases 1.1 and 1.2 (r20 and
+# ECO 1 on it) are no longer built here: make signoff at the tag v1.2 builds and signs off both,
+# and ECO 2's layout r24 was signed off at 8e4d14d (make signoff there builds it).
+SIGNOFF_CHECKS = eco3-check-floorplan eco3-fourstate eco3-scan-shift-final eco3-region-report eco3-views \
+  eco3-views-check eco3-reset-loads eco3-reset-loads-bad
 SIGNOFF_CORES ?= 6
-SIGNOFF_ECO2_LOG = $(ROOT)/build/signoff_run_eco2.log
+SIGNOFF_ECO3_LOG = $(ROOT)/build/signoff_run_eco3.log
 SIGNOFF_FAILED = $(ROOT)/build/signoff_failed.txt
 signoff:
 	@rm -f $(SIGNOFF_FAILED); \
-	$(MAKE) --no-print-directory eco2-eco || echo eco2-eco >> $(SIGNOFF_FAILED); \
-	echo "sign-off command of ECO 2 started; its output goes to $(SIGNOFF_ECO2_LOG)"; \
-	$(MAKE) --no-print-directory signoff-run-eco2 > $(SIGNOFF_ECO2_LOG) 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory eco3-eco || echo eco3-eco >> $(SIGNOFF_FAILED); \
+	echo "sign-off command of ECO 3 started; its output goes to $(SIGNOFF_ECO3_LOG)"; \
+	$(MAKE) --no-print-directory signoff-run-eco3 > $(SIGNOFF_ECO3_LOG) 2>&1 & signoff_pid=$$!; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target SIGNOFF_BUILT=1 || echo $$target >> $(SIGNOFF_FAILED); \
 	done 2>&1 | tee $(ROOT)/build/signoff_checks.log; \
-	wait $$signoff_pid || echo signoff-run-eco2 >> $(SIGNOFF_FAILED); \
-	tail -40 $(SIGNOFF_ECO2_LOG); \
+	wait $$signoff_pid || echo signoff-run-eco3 >> $(SIGNOFF_FAILED); \
+	tail -40 $(SIGNOFF_ECO3_LOG); \
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi; \
 	echo "make signoff passed"
 
@@ -576,7 +581,7 @@ picture-eco1: eco1
 signoff-run-eco1:
 	signoff run signoff/alness_trk_eco1.toml -j $(SIGNOFF_CORES) --record
 
-# ECO 2: mends of five functional defects of release 1.2, laid out anew
+# ECO 2: mends of five functional defects of release 1.2, laid out anew as r24 (signed off at 8e4d14d)
 # make eco2-src lays a copy of this checkout in build/eco2/src with register map revision 2 and the
 # mends applied. Every eco2-TARGET runs TARGET in that copy's own Makefile, with its flow and checks
 # in build/eco2, so the copy's layout is built by the same scripts as the release's.
@@ -606,13 +611,44 @@ signoff-quick-eco2: eco2-src
 signoff-run-eco2:
 	signoff run signoff/alness_trk_eco2.toml -j $(SIGNOFF_CORES) --record
 
+# ECO 3: ECO 2 with the mends of two defects in the scheduler's handling of a sample restart
+# while passes run, laid out anew. make eco3-src lays a copy of this checkout in build/eco3/src
+# with register map revision 2, ECO 2's mends and eco/eco3_fixes.patch applied, and every
+# eco3-TARGET runs TARGET in that copy's own Makefile, with its flow and checks in build/eco3.
+# ECO 2's targets above still build r24's design, outside make signoff and CI.
+ECO3_WORK = $(ROOT)/build/eco3
+ECO3_SRC = $(ECO3_WORK)/src
+ECO3_PATCHES = $(ECO2_PATCHES) $(ROOT)/eco/eco3_fixes.patch
+ECO3_FLOW = $(ECO3_WORK)/flow
+ECO3_RESULTS = $(ECO3_FLOW)/results/ihp-sg13g2/alness_trk/eco
+.PHONY: eco3-src signoff-quick-eco3 signoff-run-eco3 picture-eco3
+eco3-src:
+	$(PYTHON) $(ROOT)/flow/eco_copy.py --root $(ROOT) $(foreach patch,$(ECO3_PATCHES),--patch $(patch)) \
+	  --out $(ECO3_SRC) --design $(ECO3_WORK)/design.json
+
+eco3-%: eco3-src
+	$(MAKE) --no-print-directory -C $(ECO3_SRC) $* FLOW_WORK=$(ECO3_FLOW) CHECKS_WORK=$(ECO3_WORK)
+
+# Picture of ECO 3's routed layout, signal and clock wires
+picture-eco3:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(ECO3_RESULTS)/6_final.odb PICTURE_PNG=$(ECO3_WORK)/routed_full.png \
+	  PICTURE_WIDTH=1400 PICTURE_NETS=1 openroad -no_init -gui $(ROOT)/flow/layout_picture.tcl
+	convert $(ECO3_WORK)/routed_full.png -resize 720x -colors 64 $(ECO3_WORK)/routed.png
+
+signoff-quick-eco3: eco3-src
+	signoff run signoff/alness_trk_eco3.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/ci_eco3
+
+signoff-run-eco3:
+	signoff run signoff/alness_trk_eco3.toml -j $(SIGNOFF_CORES) --record
+
 # Four-lane derivative
-# make l4-src lays a copy of this checkout in build/l4/src with register map revision 2, ECO 2's
-# mends and the derivative's patch applied. Its flow has its own configuration and work area, and every l4-TARGET
+# make l4-src lays a copy of this checkout in build/l4/src with register map revision 2, the mends
+# of ECO 2 and ECO 3 and the derivative's patch applied. Its flow has its own configuration and work area, and every l4-TARGET
 # runs the release's TARGET with the derivative's settings.
 L4_WORK = $(ROOT)/build/l4
 L4_SRC = $(L4_WORK)/src
-L4_PATCHES = $(ROOT)/eco/register_map_rev2.patch $(ROOT)/eco/eco2_fixes.patch $(ROOT)/eco/alness_trk_l4.patch
+L4_PATCHES = $(ROOT)/eco/register_map_rev2.patch $(ROOT)/eco/eco2_fixes.patch $(ROOT)/eco/eco3_fixes.patch \
+  $(ROOT)/eco/alness_trk_l4.patch
 L4_VARS = FLOW_WORK=$(L4_WORK)/flow FLOW_DESIGN=alness_trk_l4 FLOW_CONFIG=flow/alness_trk_l4.mk \
   FLOW_CONFIG_FILES="flow/config.mk flow/alness_trk_l4.mk" DESIGN_FILE=build/l4/design.json CHECKS_WORK=$(L4_WORK) \
   POWER_CHECKOUT=$(L4_SRC)
