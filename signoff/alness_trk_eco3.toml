@@ -140,3 +140,8 @@ fails = "bench:run/test=reset_smp"
 name = "eco3_waiting_command_at_muted_prefetch"
 patch = "tests/cases/faults/eco3_waiting_command_at_muted_prefetch.patch"
 fails = "bench:run/test=reset_smp"
+
+[[fault]]
+name = "eco3_waiting_start_decided_after_cut"
+patch = "tests/cases/faults/eco3_waiting_start_decided_after_cut.patch"
+fails = "bench:run/test=reset_smp"
