@@ -396,13 +396,37 @@ rather than to this table.
      - serious
      - In ECO 2 every pass whose start is issued after the restart runs with its lanes
        muted, so the live channel stays as if it had been loaded inactive, and a prefetch
-       begun after the restart is muted. A block that completed before the restart and
+       begun after the restart is muted, except pass 11's prefetch of the next block (row F5).
+       A block that completed before the restart and
        still waits for its take (``drop_waiting``) is taken with all its passes muted, where
        r23's ``dropping`` was set only while a block was active.
      - reset_smp, a reset over block 6 at ring word 510 (fault
        ``eco2_prefetched_lanes_not_muted``), and ten resets swept one ``clk_core`` period
        apart across the completion of the first block after an earlier reset (fault
        ``eco2_waiting_block_not_dropped``; one step of the ten falls in the window).
+   * - F5
+     - In ECO 2 a sample restart seen after pass 11's go and before its prefetch of the next
+       block's pass 0 channels muted that prefetch, although the next block is processed.
+       Those channels skipped the first block after the break, and a start pending for it was
+       reported late a block later.
+     - serious
+     - ECO 3 mutes pass 11's prefetch only when the next block completed before the restart
+       and is dropped whole (``drop_waiting``).
+     - reset_smp, one restart just before pass 11 begins and one up to 16 cycles after,
+       told apart by ``WAIT_MAX`` (fault ``eco3_next_block_prefetch_muted``)
+   * - F6
+     - In ECO 2 a waiting command acted at a prefetch that a restart loaded inactive. A
+       reassignment was applied with phases meant for a block that was not processed, and a
+       stop was applied there rather than when the engine went idle. A waiting start was
+       also decided again from idle after the cut block, and completed as late before blocks
+       completed again.
+     - serious
+     - In ECO 3 a muted prefetch neither applies a waiting command nor finds a waiting start
+       passed. ``dropping`` stays set while the engine is idle after a dropped block, until
+       the next take or skip, and a waiting start is not decided from idle meanwhile.
+     - reset_smp, a reassignment and a stop whose prefetches fall in a block cut in pass 1
+       (faults ``eco3_waiting_command_at_muted_prefetch`` and
+       ``eco3_waiting_start_decided_after_cut``)
    * - L1
      - With the histogram (BH) upright west of the accumulator (CA) and both facing west, CA's
        whole pin face looks at BH's back across 40 um, 20 um of rows after the halos. About 204

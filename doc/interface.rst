@@ -622,16 +622,17 @@ Start (operation 0)
   prefetch, or when the named block or a later one completes while the engine is idle with
   run clear, whichever comes first. For an active channel (a reassignment) the start waits
   in the command register, is applied at the channel's prefetch for the named block and
-  completes there. Records of the new generation begin with the first loop update after the
-  channel becomes active.
+  completes there. If a sample reset loads that prefetch inactive, the start goes on waiting
+  until blocks complete again, and then completes as late. Records of the new generation begin
+  with the first loop update after the channel becomes active.
 
 Stop (operation 1)
   Clears the active flag and advances the generation. For an active channel it is applied
   at once while the engine is idle, that is, from the end of a pass 11 that no block follows
   without a break (run clear, or a block dropped by a sample reset) until passes begin
-  again, and otherwise at the channel's next prefetch. A stop that waits is applied when the
-  engine goes idle. For an inactive channel it is applied at once and cancels a pending
-  start.
+  again, and otherwise at the channel's next prefetch. A stop that waits and whose prefetch a
+  sample reset loads inactive is applied when the engine goes idle. For an inactive channel it
+  is applied at once and cancels a pending start.
 
 Nav (operation 2)
   Replaces the nav base and valid count with ``CMD_NAV`` and changes nothing else. It is

@@ -1066,11 +1066,15 @@ Sample reset
   the word count back at 0. The exported write pointer is held until the scheduler has
   acknowledged the reset, so the next block starts at ring word 0 with the first sample
   after the reset. The remaining passes of the block being read run with every channel
-  loaded inactive, so no channel advances over the break. A block that completed before the
-  reset but was not yet taken is read the same way in all twelve passes, and the engine goes
-  idle after it. Block numbers go on, so the first
-  block after the reset takes the number of the block that was being written. A pending start
-  whose prefetch falls in the part that is not processed is dropped and reported late.
+  loaded inactive, so no channel advances over the break. A reset seen after pass 11 has begun
+  leaves that pass, and its prefetch of the next block's pass 0 channels, as they are. A block
+  that completed before the reset but was not yet taken is read the same way in all twelve
+  passes, with its pass 0 channels loaded inactive too, and the engine goes idle after it.
+  Block numbers go on, so the first block after the reset takes the number of the block that
+  was being written. A pending start whose prefetch falls in the part that is not processed
+  is dropped and reported late. A stop waiting for such a prefetch is applied when the engine
+  has gone idle after the block, and a start waiting for one completes as late once blocks
+  complete again.
 
 Ring reset
   The ring outputs are 0 and the node's table is emptied. Requests already in the command
