@@ -244,3 +244,12 @@ what each decided, in `narrative.rst`.
      - 0 router violations in the route and the ECO; DRC and LVS clean; SIGNOFF PASS, 30 checks
      - 72,755 synthesized cells; 43 chains of 11,339 flops; 59.22 mW on the workload; IR drop 0.053%; typical-corner clock slew 71.2 ps (no leaf buffered); clk_core insertion 2.255 to 2.555 ns, skew 0.300 ns; idle ratio 10.30%
      - `r24_eco2_waiting_block.rst`
+   * - r25
+     - ECO 3: ECO 2 with the mends of two defects in the scheduler's handling of a sample restart while passes run, laid out anew by ``make eco3-eco`` from an empty build; then the sign-off command's full run of ``signoff/alness_trk_eco3.toml`` with --record. A first layout of an earlier form of the mend was stopped in its timing ECO
+     - +0.004 at sign-off (-0.548 before the ECO; two rounds)
+     - 0.000 at sign-off
+     - +0.050 (fast) at sign-off
+     - 0 (7,020,792 um)
+     - 0 router violations in the route and the ECO; DRC and LVS clean; SIGNOFF PASS, 30 checks
+     - 73,296 synthesized cells; 43 chains of 11,339 flops; 59.36 mW on the workload; IR drop 0.087%; typical-corner clock slew 55.4 ps; clk_core insertion 2.257 to 2.582 ns, skew 0.324 ns; idle ratio 10.54%
+     - `r25_eco3_restart_in_passes.rst`

@@ -306,3 +306,14 @@ and ECO 2 was signed off on r24 (``r24_eco2_waiting_block.rst``).
 The derivative's control mutants sit exactly at their bar, and one of them is proved equivalent
 only if its proof has time; under CI's load it did not, and CI failed. The derivative's
 configuration now gives its tools twice the time.
+
+Two more defects of the same kind were then found in ECO 2's scheduler. A sample restart seen in
+the few cycles between pass 11's go and its prefetch of the next block muted that prefetch, which
+the mend of F4 had begun to do, so the next block's pass 0 channels skipped the first block after
+the break. And a waiting command still acted at a prefetch that a restart loaded inactive, as in
+every release before. The mends went into a third patch, ECO 3, with a bench scenario that puts
+restarts on both sides of pass 11's start and cuts blocks over a waiting reassignment and a
+waiting stop. That scenario also showed the first form of the mend deciding the waiting start
+as late as soon as the engine went idle, before blocks completed again, so the mend was
+extended, and the layout, r25, was started again from an empty build with it
+(``r25_eco3_restart_in_passes.rst``).

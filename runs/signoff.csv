@@ -59,3 +59,23 @@ alness_trk_eco2,setup_slack_ns,0.13471
 alness_trk_eco2,synth_cells,72755
 alness_trk_eco2,timed_endpoints,50395
 alness_trk_eco2,wire_length_um,5.25317e+06
+alness_trk_eco3,bench_block_wait_cycles,5370
+alness_trk_eco3,bench_idle_end_ns,5.50051e+06
+alness_trk_eco3,bench_idle_start_ns,5.25052e+06
+alness_trk_eco3,bench_load_end_ns,4.75052e+06
+alness_trk_eco3,bench_load_start_ns,500581
+alness_trk_eco3,bench_pass_cycles,2056
+alness_trk_eco3,bench_swap_cycles,11
+alness_trk_eco3,cell_area_um2,1.56451e+06
+alness_trk_eco3,core_area_um2,4.55524e+06
+alness_trk_eco3,die_area_um2,4.59517e+06
+alness_trk_eco3,excepted_endpoints,4156
+alness_trk_eco3,exceptions,14
+alness_trk_eco3,hold_slack_ns,0.050473
+alness_trk_eco3,max_delays_ns,8
+alness_trk_eco3,period_ns,8.333
+alness_trk_eco3,power_mw,59.359
+alness_trk_eco3,setup_slack_ns,0.003999
+alness_trk_eco3,synth_cells,73296
+alness_trk_eco3,timed_endpoints,50391
+alness_trk_eco3,wire_length_um,5.23499e+06
